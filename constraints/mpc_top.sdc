@@ -1,0 +1,237 @@
+# =============================================================================
+# mpc_top.sdc: top-level timing constraints, all modes
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Mode
+# -----------------------------------------------------------------------------
+
+# signoff names the mode in SIGNOFF_MODE. The flow leaves it unset and gets the
+# functional clocks with scan_en and test_mode free, so that repair also sees
+# the shift paths and fixes their hold.
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} else {
+  set mode flow
+}
+if {$mode ni {func shift capture mbist flow}} {
+  error "mpc_top.sdc: unknown mode $mode"
+}
+set test_modes {shift capture}
+
+# -----------------------------------------------------------------------------
+# Clocks
+# -----------------------------------------------------------------------------
+
+# core_clk
+set clk_period 1111
+if {$mode eq "shift"} {
+  set clk_period 10000
+}
+create_clock -name core_clk -period $clk_period [get_ports clk]
+
+# cfg_clk
+set cfg_gate u_cfg_clock_gate.u_cell
+set cfg_edges {1 2 5}
+if {$mode eq "shift"} {
+  set cfg_edges {1 2 3}
+}
+# The gate passes every other high phase of core_clk, so cfg_clk rises on
+# core edges 1 and 5 and falls on edge 2. While shifting, scan_en opens the
+# gate on every edge.
+create_generated_clock -name cfg_clk -source [get_ports clk] -master_clock core_clk \
+  -edges $cfg_edges [get_pins $cfg_gate/GCLK]
+
+# tck
+set tck_period 20000
+create_clock -name tck -period $tck_period [get_ports tck]
+
+# tree
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+set_clock_uncertainty -setup 33 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# -----------------------------------------------------------------------------
+# Case analysis
+# -----------------------------------------------------------------------------
+
+# Scan controls are held in every signoff mode and left free in the flow.
+switch $mode {
+  func -
+  mbist {
+    # functional logic only
+    set_case_analysis 0 [get_ports test_mode]
+    # no shift in functional modes
+    set_case_analysis 0 [get_ports scan_en]
+  }
+  shift {
+    # reset bypass to the tester
+    set_case_analysis 1 [get_ports test_mode]
+    # chains shift from scan_in
+    set_case_analysis 1 [get_ports scan_en]
+  }
+  capture {
+    # reset bypass to the tester
+    set_case_analysis 1 [get_ports test_mode]
+    # flops capture functional data
+    set_case_analysis 0 [get_ports scan_en]
+  }
+}
+
+# MBIST active
+# The controller's active register owns every collar while the march runs.
+# Its output is held at the register, where QN carries the inverse.
+if {$mode eq "mbist"} {
+  set mbist_active_register [get_cells {u_mbist.active_q$_DFF*}]
+  foreach pin [get_pins -of_objects $mbist_active_register -filter "direction == output"] {
+    # collars and banks select the march
+    set_case_analysis [expr {[get_property $pin lib_pin_name] eq "QN" ? 0 : 1}] $pin
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Derates
+# -----------------------------------------------------------------------------
+
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The kit's SRAM views are typical only.
+set typical_only [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
+set_timing_derate -early 0.90 -cell_delay $typical_only
+set_timing_derate -late 1.10 -cell_delay $typical_only
+
+# -----------------------------------------------------------------------------
+# Drivers and loads
+# -----------------------------------------------------------------------------
+
+set port_driver BUFx4_ASAP7_75t_R
+set_driving_cell -lib_cell $port_driver -pin Y [all_inputs]
+
+set west_outputs  [get_ports -filter "direction == output" {lookup_* update_*}]
+set east_outputs  [get_ports -filter "direction == output" {fill_* flush_* durable_*}]
+set axil_outputs  [get_ports -filter "direction == output" axil_*]
+set south_outputs [get_ports {cfg_phase tdo scan_out*}]
+
+set_load 5  $west_outputs
+set_load 15 $east_outputs
+set_load 10 $axil_outputs
+set_load 10 $south_outputs
+
+# -----------------------------------------------------------------------------
+# Ports
+# -----------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+set core_arrival [at_mean_arrival core_clk]
+set cfg_arrival  [at_mean_arrival cfg_clk]
+set tck_arrival  [at_mean_arrival tck]
+
+# west: lookup and update
+set west_inputs [get_ports -filter "direction == input" {lookup_* update_*}]
+set_input_delay  {*}$core_arrival -max 400 $west_inputs
+set_input_delay  {*}$core_arrival -min 0   $west_inputs
+set_output_delay {*}$core_arrival -max 450 $west_outputs
+set_output_delay {*}$core_arrival -min 0   $west_outputs
+
+# east: fill, flush and durable notices
+set east_inputs [get_ports -filter "direction == input" {fill_* flush_* durable_*}]
+set_input_delay  {*}$core_arrival -max 560 $east_inputs
+set_input_delay  {*}$core_arrival -min 0   $east_inputs
+set_output_delay {*}$core_arrival -max 560 $east_outputs
+set_output_delay {*}$core_arrival -min 0   $east_outputs
+
+# south: AXI4-Lite on cfg_clk
+set axil_inputs [get_ports -filter "direction == input" axil_*]
+set_input_delay  {*}$cfg_arrival -max 1100 $axil_inputs
+set_input_delay  {*}$cfg_arrival -min 0    $axil_inputs
+set_output_delay {*}$cfg_arrival -max 1100 $axil_outputs
+set_output_delay {*}$cfg_arrival -min 0    $axil_outputs
+
+# south: divider phase for the register partner
+set_output_delay {*}$core_arrival -max 550 [get_ports cfg_phase]
+set_output_delay {*}$core_arrival -min 0   [get_ports cfg_phase]
+
+# south: TAP
+# The JTAG master drives tms and tdi on the falling edge of tck and samples
+# tdo, which leaves on a falling edge too, at the next rising edge.
+set_input_delay  {*}$tck_arrival -max 10000 [get_ports {tms tdi}]
+set_input_delay  {*}$tck_arrival -min 0     [get_ports {tms tdi}]
+set_output_delay {*}$tck_arrival -max 5000  [get_ports tdo]
+set_output_delay {*}$tck_arrival -min 0     [get_ports tdo]
+
+# south: scan
+# The tester shifts at 10 ns and observes scan_out only then. At speed the
+# scan ports carry no test data and keep the west edge's budgets.
+set scan_input_delay  400
+set scan_output_delay 450
+if {$mode eq "shift"} {
+  set scan_input_delay  4000
+  set scan_output_delay 4000
+}
+set_input_delay  {*}$core_arrival -max $scan_input_delay  [get_ports scan_in*]
+set_input_delay  {*}$core_arrival -min 0                  [get_ports scan_in*]
+set_output_delay {*}$core_arrival -max $scan_output_delay [get_ports scan_out*]
+set_output_delay {*}$core_arrival -min 0                  [get_ports scan_out*]
+
+# The tester moves scan_en and test_mode only between patterns. In the flow,
+# where they are free, their trees get all but 100 ps of a core cycle.
+set_input_delay {*}$core_arrival -max 100 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_arrival -min 0   [get_ports {scan_en test_mode}]
+
+# -----------------------------------------------------------------------------
+# Resets
+# -----------------------------------------------------------------------------
+
+# Each reset is given 100 ps after the edge of its domain's clock, core_clk
+# for cfg_rst_n because it also resets the divider. In the test modes every
+# reset bypasses its synchronizers and is timed like data over its tree.
+set_input_delay {*}$core_arrival -max 100 [get_ports rst_n]
+set_input_delay {*}$core_arrival -min 0   [get_ports rst_n]
+set_input_delay {*}$core_arrival -max 100 [get_ports cfg_rst_n]
+set_input_delay {*}$core_arrival -min 0   [get_ports cfg_rst_n]
+set_input_delay {*}$tck_arrival  -max 100 [get_ports trst_n]
+set_input_delay {*}$tck_arrival  -min 0   [get_ports trst_n]
+
+# Outside the test modes the resets are asynchronous and reach only their
+# synchronizers. Each is bounded to one period of the fastest clock that
+# samples it and has no hold check.
+if {$mode ni $test_modes} {
+  # core reset: asynchronous, one core period
+  set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
+  # core reset: asynchronous, no hold check
+  set_false_path -hold -from [get_ports rst_n]
+
+  # configuration reset: asynchronous, one core period for the divider
+  set_max_delay -ignore_clock_latency $clk_period -from [get_ports cfg_rst_n]
+  # configuration reset: asynchronous, no hold check
+  set_false_path -hold -from [get_ports cfg_rst_n]
+
+  # TAP reset: asynchronous, one tck period
+  set_max_delay -ignore_clock_latency $tck_period -from [get_ports trst_n]
+  # TAP reset: asynchronous, no hold check
+  set_false_path -hold -from [get_ports trst_n]
+}
+
+# -----------------------------------------------------------------------------
+# TAP crossings
+# -----------------------------------------------------------------------------
+
+# tck is asynchronous to core_clk. Every crossing lands on a synchronizer or
+# is held static by a synchronized handshake. The bound of one core period
+# keeps the bits of a word together.
+
+# TAP to core: bounded, one core period
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks tck] -to [get_clocks core_clk]
+# TAP to core: asynchronous, no hold check
+set_false_path -hold -from [get_clocks tck] -to [get_clocks core_clk]
+
+# core to TAP: bounded, one core period
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks core_clk] -to [get_clocks tck]
+# core to TAP: asynchronous, no hold check
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tck]
