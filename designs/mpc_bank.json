@@ -65,8 +65,8 @@
       "+test=review",
       "+test=ordering",
       "+test=random +seed=1",
-      "+test=random +seed=2 +rresp_error +beyond",
-      "+test=random +seed=3 +bogus"
+      "+test=random +seed=7 +rresp_error +beyond",
+      "+test=random +seed=23 +bogus"
     ]
   },
   "spec": "doc/spec.rst",

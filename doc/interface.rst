@@ -540,11 +540,10 @@ table.
 enabled every other core cycle. Its rising edges coincide with core rising
 edges, so the configuration domain is synchronous to the core and runs at
 450 MHz. ``cfg_phase`` is a registered output that is high in the core cycle
-that ends with a ``cfg_clk`` rising edge. The divider is reset by
-``cfg_rst_n``, through a synchronizer on the core clock, so a core reset
-alone leaves ``cfg_clk`` and ``cfg_phase`` running. During a configuration
-reset both stop, with ``cfg_phase`` low, and they restart two core cycles
-after the release.
+that ends with a ``cfg_clk`` rising edge. The divider is reset only while
+both ``rst_n`` and ``cfg_rst_n`` are low, and released through a synchronizer
+on the core clock, so either reset alone leaves ``cfg_clk`` and ``cfg_phase``
+running and the AXI4-Lite partner keeps its phase.
 
 8.2 Each reset alone
 --------------------
@@ -582,7 +581,7 @@ following table.
      - Resets the AXI4-Lite interface and MAP_BASE to 0. Transactions in
        flight are dropped without a response. ``axil_awready``,
        ``axil_wready``, ``axil_arready``, ``axil_bvalid`` and
-       ``axil_rvalid`` are low until the release, and ``cfg_phase`` is low.
+       ``axil_rvalid`` are low until the release. ``cfg_phase`` keeps running.
        Lookup, update, fill, flush and notice traffic continues. A WATERMARK write in flight is
        either taken whole or lost, never taken in part.
      - An access in the first ``cfg_clk`` cycle after the release is

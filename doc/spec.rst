@@ -480,13 +480,12 @@ AXI4-Lite partner, which runs on the core clock, move only at ``cfg_clk``
 edges. The clock gate's test enable is ``scan_en``, so in shift every flop
 takes the shift clock and in capture the divider runs as in functional mode.
 
-The toggle register is reset by ``cfg_rst_n`` through a synchronizer of its
-own on the core clock. A core reset alone therefore leaves ``cfg_clk`` and
-``cfg_phase`` running, so the registers stay readable while the core is in
-reset. A configuration reset stops both, which is harmless because the
-configuration domain is then in reset, and after its release the divider
-starts first and the configuration domain's own synchronizer releases on the
-first ``cfg_clk`` edges.
+The toggle register is reset only while both ``rst_n`` and ``cfg_rst_n`` are
+low, and the release passes through a synchronizer of its own on the core
+clock. Either reset alone therefore leaves ``cfg_clk`` and ``cfg_phase``
+running. The registers stay readable while the core is in reset, the
+configuration domain's own synchronizer is released by running ``cfg_clk``
+edges, and the AXI4-Lite partner never loses its phase.
 
 ``tck`` is asynchronous. The MBIST start crosses from ``tck`` to the core as a
 toggle through a two-stage synchronizer (``mpc_sync``), and the MBIST results
