@@ -490,10 +490,11 @@ only. W, STATUS and the MBIST registers are reset by ``rst_n`` only.
 
 A write to WATERMARK loads W into the durability table and the banks, clears
 every recorded notice and sets STATUS.wmark_loaded. A read returns the
-current W, which moves as notices arrive. The B response is sent when the
-write is passed to the core, and the load takes effect within eight core
-cycles after ``axil_bvalid`` rises. From then STATUS.wmark_loaded reads 1, and
-``update_ready`` and ``durable_ready`` can rise. A WATERMARK write that
+current W, which moves as notices arrive. The B response is sent once the
+load has taken effect in the core, so a read accepted at or after the edge
+that raises ``axil_bvalid`` returns the new W. STATUS.wmark_loaded then reads
+1, and ``update_ready`` and ``durable_ready`` rise one ``cfg_clk`` cycle
+after that edge. A WATERMARK write that
 reaches the core while ``rst_n`` holds the core in reset is lost, and the
 write must be repeated after the release (STATUS.wmark_loaded shows whether
 it was taken).
@@ -591,7 +592,10 @@ following table.
      - Puts the TAP controller in Test-Logic-Reset and the instruction
        register to IDCODE. A running MBIST continues, and its results are
        kept.
-     - The TAP is ready at the first ``tck`` rising edge after the release.
+     - The release passes a two-stage synchronizer on ``tck``, so the TAP
+       stays in Test-Logic-Reset for the first two ``tck`` rising edges after
+       ``trst_n`` rises and follows ``tms`` from the third. ``tms`` must be
+       high at the first two edges.
 
 8.3 Modes
 ---------
