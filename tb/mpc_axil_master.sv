@@ -32,7 +32,7 @@ module mpc_axil_master (
 
   int ready_percent = 60;
   int delay_percent = 30;
-  bit check_on;
+  bit check_on      = 1'b0;
 
   typedef struct {
     logic [7:0]  address;
@@ -41,38 +41,38 @@ module mpc_axil_master (
   } write_t;
 
   // write in flight
-  bit          write_busy;
+  bit          write_busy     = 1'b0;
   write_t      write_now;
-  bit          aw_shown;
-  bit          w_shown;
-  bit          aw_done;
-  bit          w_done;
-  bit          b_ready;
-  int          aw_wait;
-  int          w_wait;
-  bit          b_seen;
-  logic [1:0]  write_resp;
-  int          writes_done;
-  bit          write_dropped;
+  bit          aw_shown       = 1'b0;
+  bit          w_shown        = 1'b0;
+  bit          aw_done        = 1'b0;
+  bit          w_done         = 1'b0;
+  bit          b_ready        = 1'b0;
+  int          aw_wait        = 0;
+  int          w_wait         = 0;
+  bit          b_seen         = 1'b0;
+  logic [1:0]  write_resp     = 2'b00;
+  int          writes_done    = 0;
+  bit          write_dropped  = 1'b0;
 
   // read in flight
-  bit          read_busy;
-  logic [7:0]  read_address;
-  bit          ar_shown;
-  bit          ar_done;
-  bit          r_ready;
-  int          ar_wait;
-  longint      read_issued;
-  logic [31:0] read_data;
-  logic [1:0]  read_resp;
-  int          reads_done;
-  bit          read_dropped;
-  bit          unchecked;
+  bit          read_busy      = 1'b0;
+  logic [7:0]  read_address   = '0;
+  bit          ar_shown       = 1'b0;
+  bit          ar_done        = 1'b0;
+  bit          r_ready        = 1'b0;
+  int          ar_wait        = 0;
+  longint      read_issued    = 0;
+  logic [31:0] read_data      = '0;
+  logic [1:0]  read_resp      = 2'b00;
+  int          reads_done     = 0;
+  bit          read_dropped   = 1'b0;
+  bit          unchecked      = 1'b0;
 
   // outputs at the last sample, to hold them between cfg_clk edges
-  bit          edge_was_cfg;
-  logic [40:0] outputs_seen;
-  bit          checked_before;
+  bit          edge_was_cfg   = 1'b0;
+  logic [40:0] outputs_seen   = '0;
+  bit          checked_before = 1'b0;
 
   // ===========================================================================
   // Transactions for the test program
@@ -150,11 +150,11 @@ module mpc_axil_master (
       if (!(write_busy && aw_done && w_done)) begin
         model::fail("axil_bvalid without a write whose AW and W have transferred");
       end else if (!b_seen) begin
-        // the load has taken effect by the edge at which bvalid rises
+        // the load takes effect within eight core cycles after bvalid rises
         b_seen = 1'b1;
         if ({write_now.address[7:2], 2'b00} == REG_WATERMARK && axil_bresp == 2'b00) begin
           model::load_w(write_now.data[15:0]);
-          model::status_settle[ST_LOADED] = model::edge_now + 2;
+          model::status_settle[ST_LOADED] = model::edge_now + WMARK_SETTLE;
         end
       end
       if (write_busy && aw_done && w_done && b_ready) begin

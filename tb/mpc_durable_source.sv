@@ -16,18 +16,18 @@ module mpc_durable_source (
 
   int idle_percent = 30;
   int shuffle      = 1;
-  bit hold;
+  bit hold         = 1'b0;
 
   // ===========================================================================
   // Segments waiting to be notified
   // ===========================================================================
 
   logic [15:0] pool [$];
-  bit          shown;
-  logic [15:0] seq_now;
-  longint      accepted;
-  longint      errors_expected;
-  longint      last_accept_edge;
+  bit          shown            = 1'b0;
+  logic [15:0] seq_now          = 16'd0;
+  longint      accepted         = 0;
+  longint      errors_expected  = 0;
+  longint      last_accept_edge = 0;
 
   function automatic void add(logic [15:0] segment);
     pool.push_back(segment);

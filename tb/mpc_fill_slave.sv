@@ -29,9 +29,9 @@ module mpc_fill_slave (
   int latency_max    = 40;
   int beat_gap       = 20;
   int error_percent  = 0;
-  bit hold_all;
+  bit hold_all       = 1'b0;
   bit hold_page [page_t];
-  bit check_on;
+  bit check_on       = 1'b0;
 
   // ===========================================================================
   // Reads in flight
@@ -48,15 +48,15 @@ module mpc_fill_slave (
   read_t  reads [int];
   page_t  fetched [$];
   longint fetched_edge [$];
-  int     errors_sent;
+  int     errors_sent = 0;
 
-  bit          ar_waiting;
-  logic [39:0] ar_address;
-  logic [4:0]  ar_id;
+  bit          ar_waiting   = 1'b0;
+  logic [39:0] ar_address   = '0;
+  logic [4:0]  ar_id        = '0;
 
-  bit          beat_shown;
-  int          beat_id;
-  bit          arready_next;
+  bit          beat_shown   = 1'b0;
+  int          beat_id      = 0;
+  bit          arready_next = 1'b0;
 
   function automatic void reset();
     reads.delete();

@@ -20,8 +20,8 @@ module mpc_flush_sink (
   int ready_percent = 80;
   int delay_min     = 2;
   int delay_max     = 60;
-  bit hold_done;
-  bit check_on;
+  bit hold_done     = 1'b0;
+  bit check_on      = 1'b0;
 
   // ===========================================================================
   // Packets and completions
@@ -34,11 +34,11 @@ module mpc_flush_sink (
     word_t  data [8];
   } completion_t;
 
-  int          beat;
-  page_t       packet_page;
-  int          packet_version;
-  int          packet_id;
-  longint      header_edge;
+  int          beat           = 0;
+  page_t       packet_page    = '0;
+  int          packet_version = 0;
+  int          packet_id      = 0;
+  longint      header_edge    = 0;
   word_t       packet_data [8];
 
   completion_t owed [$];
@@ -46,15 +46,15 @@ module mpc_flush_sink (
   page_t       flushed [$];
   longint      flushed_edge [$];
 
-  bit          done_shown;
+  bit          done_shown  = 1'b0;
   completion_t done_now;
-  bit          bogus_shown;
-  int          bogus_id;
+  bit          bogus_shown = 1'b0;
+  int          bogus_id    = 0;
 
-  bit          held;
-  logic [63:0] held_data;
-  logic        held_last;
-  bit          ready_next;
+  bit          held        = 1'b0;
+  logic [63:0] held_data   = '0;
+  logic        held_last   = 1'b0;
+  bit          ready_next  = 1'b0;
 
   function automatic void reset();
     beat = 0;

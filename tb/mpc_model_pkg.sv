@@ -11,6 +11,7 @@ package mpc_model_pkg;
   localparam int          WINDOW         = 8160;
   localparam int          HIT_LATENCY    = 7;
   localparam int          RESET_RISE     = 4;
+  localparam int          WMARK_SETTLE   = 8;
   localparam logic [31:0] ID_VALUE       = 32'h4D50_4301;
   localparam logic [31:0] IDCODE_VALUE   = 32'h14D5_0001;
   localparam int          MACROS         = 67;
@@ -146,10 +147,10 @@ package mpc_model_pkg;
     // Run state and reporting
     // =========================================================================
 
-    static longint          edge_now;
-    static int              failures;
+    static longint          edge_now   = 0;
+    static int              failures   = 0;
     static int              fail_limit = 20;
-    static bit              trace;
+    static bit              trace      = 1'b0;
 
     static function string stamp();
       return $sformatf("%0.3f ns edge %0d", $realtime, edge_now);
@@ -224,7 +225,7 @@ package mpc_model_pkg;
     static word_t   entry_value [longint];
     static update_t update_of   [word_t];
     static word_t   waiting_on  [int][$];
-    static int      update_serial;
+    static int      update_serial = 0;
 
     static function word_t current(page_t page, int entry);
       longint key;
@@ -267,11 +268,18 @@ package mpc_model_pkg;
     // Durability: what the design may know, and the back end
     // =========================================================================
 
-    static logic [15:0] design_w;
+    static logic [15:0] design_w        = 16'd0;
     static bit          design_bits [int];
-    static bit          w_loaded;
-    static bit          w_register_zero;
-    static logic [15:0] w_floor;
+    static bit          w_loaded        = 1'b0;
+    static bit          w_register_zero = 1'b1;
+    static logic [15:0] w_floor         = 16'd0;
+
+    // W before the last load, which a read in flight with the write can return
+    static bit          w_old_loaded    = 1'b0;
+    static bit          w_old_zero      = 1'b1;
+    static logic [15:0] w_old_floor     = 16'd0;
+    static logic [15:0] w_old_top       = 16'd0;
+    static longint      w_load_settle   = 0;
 
     static function void mark_behind(logic [15:0] segment);
       int s;
@@ -310,6 +318,11 @@ package mpc_model_pkg;
       foreach (ahead[i]) begin
         mark_behind(16'(ahead[i]));
       end
+      w_old_loaded  = w_loaded;
+      w_old_zero    = w_register_zero;
+      w_old_floor   = w_floor;
+      w_old_top     = design_w;
+      w_load_settle = edge_now + WMARK_SETTLE;
       design_w = value;
       w_floor  = value;
       w_register_zero = 1'b0;
@@ -336,9 +349,9 @@ package mpc_model_pkg;
     // =========================================================================
 
     static lookup_t pending [$];
-    static int      lookups_accepted;
-    static int      updates_accepted;
-    static int      responses;
+    static int      lookups_accepted = 0;
+    static int      updates_accepted = 0;
+    static int      responses        = 0;
 
     static function void lookup_accepted(int id, logic [31:0] lba, bit same_edge_update,
                                             logic [31:0] update_lba, word_t update_value);
@@ -454,9 +467,9 @@ package mpc_model_pkg;
     // Fill bookkeeping
     // =========================================================================
 
-    static logic [39:0] base_now;
+    static logic [39:0] base_now = 40'd0;
     static logic [39:0] base_also [$];
-    static int          fills;
+    static int          fills    = 0;
     static int          fills_of_page [page_t];
 
     static function bit decode_address(logic [39:0] address, int bank, output page_t page);
@@ -494,7 +507,7 @@ package mpc_model_pkg;
     // Flush checks
     // =========================================================================
 
-    static int flushes;
+    static int flushes = 0;
     static int flushes_of_page [page_t];
 
     static function void flush_header(page_t page);
@@ -586,12 +599,12 @@ package mpc_model_pkg;
     // Register model
     // =========================================================================
 
-    static bit          status_set [4];
-    static longint      status_settle [4];
-    static logic [39:0] base_register;
-    static int          mbist_phase;
-    static logic [66:0] mbist_expected;
-    static longint      mbist_settle;
+    static bit          status_set [4]    = '{default: 1'b0};
+    static longint      status_settle [4] = '{default: 0};
+    static logic [39:0] base_register     = 40'd0;
+    static int          mbist_phase       = 0;
+    static logic [66:0] mbist_expected    = '0;
+    static longint      mbist_settle      = 0;
 
     static function void status_event(int bit_index, longint settle);
       status_set[bit_index] = 1'b1;
@@ -638,7 +651,18 @@ package mpc_model_pkg;
       return mapped(address) ? 2'b00 : 2'b10;
     endfunction
 
-    static function void check_w_read(logic [15:0] value);
+    static function bit old_w_read(logic [15:0] value);
+      if (!w_old_loaded) begin
+        return !w_old_zero || value == 16'd0;
+      end
+      return distance(value, w_old_floor) <= distance(w_old_top, w_old_floor);
+    endfunction
+
+    static function void check_w_read(logic [15:0] value, longint issued);
+      // a read issued before the load took effect may still see the old W
+      if (w_loaded && issued <= w_load_settle && old_w_read(value)) begin
+        return;
+      end
       if (!w_loaded) begin
         if (w_register_zero && value != 16'd0) begin
           fail($sformatf("WATERMARK reads %0d after a core reset, expected 0", value));
@@ -666,7 +690,7 @@ package mpc_model_pkg;
         end
         REG_WATERMARK: begin
           if (data[31:16] != 16'd0) fail($sformatf("%s: reserved bits %h", where, data));
-          check_w_read(data[15:0]);
+          check_w_read(data[15:0], issued);
         end
         REG_STATUS: begin
           if (data[31:4] != 28'd0) fail($sformatf("%s: reserved bits %h", where, data));

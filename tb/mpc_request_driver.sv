@@ -39,9 +39,9 @@ module mpc_request_driver (
   update_request_t update_queue [$];
 
   // presented requests, held until they transfer
-  bit              lookup_shown;
+  bit              lookup_shown = 1'b0;
   lookup_request_t lookup_now;
-  bit              update_shown;
+  bit              update_shown = 1'b0;
   update_request_t update_now;
 
   // random idle cycles between requests, in percent
@@ -52,13 +52,13 @@ module mpc_request_driver (
   // Statistics
   // ===========================================================================
 
-  longint lookup_count;
-  longint update_count;
-  int     latency_max;
-  int     latency_last;
-  longint last_accept_edge;
-  longint last_response_edge;
-  bit     hold_in_reset;
+  longint lookup_count       = 0;
+  longint update_count       = 0;
+  int     latency_max        = 0;
+  int     latency_last       = 0;
+  longint last_accept_edge   = 0;
+  longint last_response_edge = 0;
+  bit     hold_in_reset      = 1'b1;
 
   // ===========================================================================
   // Interface for the test program

@@ -18,9 +18,9 @@ module mpc_tap_driver (
   } state_t;
 
   state_t state;
-  bit     check_on;
-  real    update_time;
-  int     scans;
+  bit     check_on    = 1'b0;
+  real    update_time = 0.0;
+  int     scans       = 0;
 
   // ===========================================================================
   // Controller state and TDO outside the shift states
@@ -76,6 +76,20 @@ module mpc_tap_driver (
     seen = tdo;
   endtask
 
+  // The release of trst_n passes a two-stage synchronizer on tck, so tms is
+  // parked high while trst_n is low and held there for two rising edges.
+  always @(negedge trst_n) begin
+    tms = 1'b1;
+  end
+
+  // called at the release, before the next rising edge
+  task automatic leave_reset();
+    logic seen;
+    tms = 1'b1;
+    repeat (2) @(posedge tck);
+    step(1'b0, 1'b0, seen);
+  endtask
+
   task automatic reset_by_tms();
     logic seen;
     repeat (5) step(1'b1, 1'b0, seen);
@@ -117,6 +131,38 @@ module mpc_tap_driver (
       step(i == length - 1, value[i], seen);
       captured[i] = seen;
     end
+    step(1'b1, 1'b0, seen);
+    step(1'b0, 1'b0, seen);
+    scans++;
+  endtask
+
+  // Capture, then Exit1, Pause and Exit2 before the first shift, a pause
+  // after bit split - 1, and Exit2 straight to Update at the end
+  task automatic shift_paused(input bit instruction, input int length, input int split,
+                              input logic [127:0] value, output logic [127:0] captured);
+    logic seen;
+    captured = '0;
+    step(1'b1, 1'b0, seen);
+    if (instruction) begin
+      step(1'b1, 1'b0, seen);
+    end
+    step(1'b0, 1'b0, seen);
+    step(1'b1, 1'b0, seen);
+    step(1'b0, 1'b0, seen);
+    step(1'b0, 1'b0, seen);
+    step(1'b1, 1'b0, seen);
+    step(1'b0, 1'b0, seen);
+    for (int i = 0; i < length; i++) begin
+      step(i == split - 1 || i == length - 1, value[i], seen);
+      captured[i] = seen;
+      if (i == split - 1 && i != length - 1) begin
+        step(1'b0, 1'b0, seen);
+        step(1'b1, 1'b0, seen);
+        step(1'b0, 1'b0, seen);
+      end
+    end
+    step(1'b0, 1'b0, seen);
+    step(1'b1, 1'b0, seen);
     step(1'b1, 1'b0, seen);
     step(1'b0, 1'b0, seen);
     scans++;

@@ -263,35 +263,32 @@ module mpc_tb;
   // Scheduler: drive after each core edge, sample before the next
   // ===========================================================================
 
-  longint edges;
+  // Every state variable of the bench starts from a stated value, because a
+  // netlist run fills whatever is left uninitialised with random bits.
+  longint edges             = 0;
   event   sampled;
-  longint watchdog_edges = 60000;
+  longint watchdog_edges    = 60000;
 
   // reset and mode state seen at the sample points
-  bit     powered;
-  bit     core_low;
-  longint core_high_edge;
-  bit     core_ready_seen;
-  bit     cfg_low;
-  logic   cfg_phase_before;
-  longint both_low_edge;
-  bit     phase_failed;
-  bit     checks_paused;
-  longint ready_grace_until;
+  bit     powered           = 1'b0;
+  bit     core_low          = 1'b0;
+  longint core_high_edge    = -1;
+  bit     core_ready_seen   = 1'b0;
+  bit     cfg_low           = 1'b0;
+  logic   cfg_phase_before  = 1'b0;
+  longint both_low_edge     = 0;
+  bit     phase_failed      = 1'b0;
+  longint ready_grace_until = 0;
 
   // MBIST measurement
-  bit     mbist_armed;
-  real    mbist_armed_time;
-  longint mbist_start_edge;
-  bit     mbist_ready_fell;
-  longint mbist_end_edge;
-  int     mbist_cycles;
+  bit     mbist_armed       = 1'b0;
+  real    mbist_armed_time  = 0.0;
+  longint mbist_start_edge  = -1;
+  bit     mbist_ready_fell  = 1'b0;
+  longint mbist_end_edge    = -1;
+  int     mbist_cycles      = 0;
 
   initial begin
-    edges          = 0;
-    core_high_edge = -1;
-    mbist_start_edge = -1;
-    mbist_end_edge   = -1;
     forever begin
       @(posedge clk);
       edges++;
@@ -367,7 +364,7 @@ module mpc_tb;
     end
     u_axil.sample();
 
-    if (powered && !checks_paused) begin
+    if (powered) begin
       edge_checks();
     end
     cfg_phase_before = cfg_phase;
@@ -548,6 +545,10 @@ module mpc_tb;
   // ===========================================================================
 
   // power-on: every reset together, then the core comes up ready for traffic
+  // The resets are released for twelve edges first, so that every reset
+  // synchronizer output rises and then falls. A synchronizer that starts low
+  // would otherwise clear the configuration flops only at a cfg_clk edge,
+  // and cfg_clk stops while both resets are low.
   task automatic power_on(logic [15:0] watermark, logic [39:0] base);
     rst_n     = 1'b1;
     cfg_rst_n = 1'b1;
@@ -555,7 +556,8 @@ module mpc_tb;
     scan_en   = 1'b0;
     test_mode = 1'b0;
     scan_in   = '0;
-    #0.1;
+    repeat (12) @(posedge clk);
+    #(period_ns * 0.45);
     rst_n     = 1'b0;
     cfg_rst_n = 1'b0;
     trst_n    = 1'b0;
@@ -595,11 +597,11 @@ module mpc_tb;
   // ===========================================================================
 
   page_t       working [$];
-  logic [15:0] segment_head;
-  int          update_share  = 45;
-  int          behind_share  = 10;
-  int          segment_every = 24;
-  int          update_count_since;
+  logic [15:0] segment_head       = 16'd0;
+  int          update_share       = 45;
+  int          behind_share       = 10;
+  int          segment_every      = 24;
+  int          update_count_since = 0;
 
   function automatic void working_set(int banks, int sets, int tags, int set_base = 0, int tag_base = 0);
     working.delete();
@@ -663,7 +665,7 @@ module mpc_tb;
   endtask
 
   // random requests while the test does something else
-  bit traffic_on;
+  bit traffic_on = 1'b0;
 
   task automatic background_traffic();
     while (traffic_on) begin
@@ -675,7 +677,7 @@ module mpc_tb;
   endtask
 
   // random register reads while traffic runs
-  bit register_noise;
+  bit register_noise = 1'b0;
 
   task automatic register_reads();
     logic [31:0] data;
@@ -858,6 +860,20 @@ module mpc_tb;
     return -1;
   endfunction
 
+  function automatic logic [66:0] expected_fails();
+    string       fault;
+    logic [66:0] fails;
+    fails = '0;
+    if ($value$plusargs("mbist_fault=%s", fault)) begin
+      int index;
+      index = macro_index(fault);
+      if (index >= 0) begin
+        fails[index] = 1'b1;
+      end
+    end
+    return fails;
+  endfunction
+
   task automatic tap_identify();
     logic [127:0] captured;
     u_tap.reset_by_tms();
@@ -886,6 +902,28 @@ module mpc_tb;
     if (captured[0] !== done || (done && captured[67:1] !== expected)) begin
       model::fail($sformatf("TAP MBIST_STATUS done %b fail %h, expected done %b fail %h",
                             captured[0], captured[67:1], done, expected));
+    end
+  endtask
+
+  // IR and DR scans through the pause states, each IR load told apart from
+  // the instruction before it
+  task automatic tap_paused();
+    logic [127:0] captured;
+    logic [7:0]   pattern;
+    u_tap.shift_paused(1'b1, 4, 2, 128'h1, captured);
+    if (captured[3:0] !== 4'b0001) begin
+      model::fail($sformatf("TAP Capture-IR shifted out %b through Pause-IR, expected 0001", captured[3:0]));
+    end
+    u_tap.shift_paused(1'b0, 32, 13, 128'd0, captured);
+    if (captured[31:0] !== IDCODE_VALUE) begin
+      model::fail($sformatf("IDCODE through Pause-DR %h, expected %h", captured[31:0], IDCODE_VALUE));
+    end
+
+    pattern = 8'(model::random32());
+    u_tap.shift_paused(1'b1, 4, 3, 128'hF, captured);
+    u_tap.shift_dr(9, {120'd0, pattern}, captured);
+    if (captured[8:0] !== {pattern, 1'b0}) begin
+      model::fail($sformatf("BYPASS loaded through Pause-IR shifted %b, expected %b", captured[8:0], {pattern, 1'b0}));
     end
   endtask
 
@@ -933,35 +971,35 @@ module mpc_tb;
   endtask
 
   task automatic test_mbist();
-    string  fault;
     page_t  cached [$];
     longint since;
     logic [31:0] data;
 
     power_on(16'd500, 40'h80_0000_0040);
     segment_head = 16'd501;
-    model::mbist_expected = '0;
-    if ($value$plusargs("mbist_fault=%s", fault)) begin
-      int index;
-      index = macro_index(fault);
-      if (index >= 0) begin
-        model::mbist_expected[index] = 1'b1;
-      end
-    end
+    model::mbist_expected = expected_fails();
 
     // TAP identity and bypass
     tap_identify();
     tap_bypass(4'b1111);
     tap_bypass(4'b0101);
+    tap_paused();
     tap_status(1'b0, '0);
     reg_read(REG_MBIST, data);
 
-    // pages in the cache, some dirty
+    // pages in the cache, some dirty, and every way of set 0 in use so that
+    // each macro holds data at its lowest addresses when MBIST starts
     working_set(4, 2, 3, 6, 40);
     foreach (working[i]) begin
       u_requests.lookup(lba_of(working[i], i % 8));
       if (i % 2 == 0) u_requests.update(lba_of(working[i], 3), 16'd499);
       cached.push_back(working[i]);
+    end
+    for (int b = 0; b < 4; b++) begin
+      for (int t = 0; t < 8; t++) begin
+        cached.push_back(make_page(b, 0, 60 + t));
+        lookup_page(cached[$]);
+      end
     end
     settle();
 
@@ -1097,14 +1135,12 @@ module mpc_tb;
     check_status();
 
     // a core reset in scan capture mode, where it comes straight from the
-    // port; outputs are not judged until a functional reset follows
-    checks_paused = 1'b1;
-    test_mode     = 1'b1;
+    // port, then a functional one
+    test_mode = 1'b1;
     core_reset_pulse(4);
     wait_edges(8);
     test_mode = 1'b0;
     core_reset_pulse(4);
-    checks_paused = 1'b0;
     wait_edges(8);
     load_watermark(model::design_w);
     foreach (model::resend[i]) begin
@@ -1227,8 +1263,8 @@ module mpc_tb;
     repeat (3) @(negedge tck);
     trst_n = 1'b1;
 
-    // first tck edge after the release: IR is back at IDCODE
-    u_tap.step(1'b0, 1'b0, seen);
+    // two edges in Test-Logic-Reset, Run-Test/Idle at the third, IR at IDCODE
+    u_tap.leave_reset();
     u_tap.shift_dr(32, 128'd0, captured);
     if (captured[31:0] !== IDCODE_VALUE) begin
       model::fail($sformatf("IDCODE after the TAP reset %h, expected %h", captured[31:0], IDCODE_VALUE));
@@ -1241,7 +1277,7 @@ module mpc_tb;
     wait_watermark();
 
     // TAP reset during MBIST: the run continues and keeps its results
-    model::mbist_expected = '0;
+    model::mbist_expected = expected_fails();
     mbist_start();
     wait_edges(3000);
     @(posedge tck);
@@ -1412,27 +1448,27 @@ module mpc_tb;
 
   // R5: a dirty way with a durable segment reaches RRPV 3 and is an ordinary
   // victim, then the reference sequence of the ARW-I policy
-  task automatic case_r5();
+  task automatic case_r5(int bank = 3, int set = 12);
     page_t pages [$];
     page_t used [$];
     page_t named [8];
-    model::note("R5");
-    fill_set(3, 12, 800, pages);
+    model::note($sformatf("R5 in bank %0d", bank));
+    fill_set(bank, set, 800, pages);
     step_request(pages[0], 1'b1, 2, model::design_w - 16'd3);
     for (int t = 1; t < 8; t++) begin
       step_request(pages[t], 1'b0, 1);
     end
-    step_request(make_page(3, 12, 900), 1'b0, 0);
+    step_request(make_page(bank, set, 900), 1'b0, 0);
     for (int t = 2; t < 8; t++) begin
       step_request(pages[t], 1'b0, 3);
     end
-    step_request(make_page(3, 12, 900), 1'b0, 4);
-    step_request(make_page(3, 12, 901), 1'b0, 0);
-    step_request(make_page(3, 12, 902), 1'b0, 0);
+    step_request(make_page(bank, set, 900), 1'b0, 4);
+    step_request(make_page(bank, set, 901), 1'b0, 0);
+    step_request(make_page(bank, set, 902), 1'b0, 0);
 
     // Read a3, Write a4, Read a5, Read a5, Write a6, Write a6, Read a7, Write a1
     for (int i = 0; i < 8; i++) begin
-      named[i] = make_page(3, 12, 910 + i);
+      named[i] = make_page(bank, set, 910 + i);
     end
     step_request(named[3], 1'b0, 0);
     step_request(named[4], 1'b1, 0, model::design_w);
@@ -1443,25 +1479,25 @@ module mpc_tb;
     step_request(named[7], 1'b0, 0);
     step_request(named[1], 1'b1, 0, model::design_w);
     for (int t = 0; t < 6; t++) begin
-      step_request(make_page(3, 12, 920 + t), 1'b0, 0);
+      step_request(make_page(bank, set, 920 + t), 1'b0, 0);
     end
 
     // a lookup fill at RRPV 3 goes before an update fill at RRPV 2
     for (int t = 0; t < 6; t++) begin
-      step_request(make_page(3, 13, 940 + t), 1'b0, 0);
-      step_request(make_page(3, 13, 940 + t), 1'b0, 1);
+      step_request(make_page(bank, set + 1, 940 + t), 1'b0, 0);
+      step_request(make_page(bank, set + 1, 940 + t), 1'b0, 1);
     end
-    step_request(make_page(3, 13, 950), 1'b0, 0);
-    step_request(make_page(3, 13, 951), 1'b1, 0, model::design_w);
-    step_request(make_page(3, 13, 952), 1'b0, 0);
-    step_request(make_page(3, 13, 953), 1'b0, 0);
+    step_request(make_page(bank, set + 1, 950), 1'b0, 0);
+    step_request(make_page(bank, set + 1, 951), 1'b1, 0, model::design_w);
+    step_request(make_page(bank, set + 1, 952), 1'b0, 0);
+    step_request(make_page(bank, set + 1, 953), 1'b0, 0);
     for (int t = 940; t < 954; t++) begin
-      step_request(make_page(3, 13, t), 1'b0, 7);
+      step_request(make_page(bank, set + 1, t), 1'b0, 7);
     end
 
     // every page the set has seen, against the model
     for (int t = 0; t < 8; t++) used.push_back(pages[t]);
-    for (int t = 900; t < 926; t++) used.push_back(make_page(3, 12, t));
+    for (int t = 900; t < 926; t++) used.push_back(make_page(bank, set, t));
     foreach (used[i]) begin
       step_request(used[i], 1'b0, 6);
     end
@@ -1812,6 +1848,52 @@ module mpc_tb;
     u_fill.beat_gap = 20;
   endtask
 
+  // W + 1 at bit 31 of a table word with no notice, while the words after it
+  // already hold notices: once one word, once a full word and the next; then
+  // a word completed by the notice of W + 1, followed by both ends of the
+  // window. Bit 14 of the window end is 0 here, unlike in the review run.
+  task automatic case_word_advance();
+    logic [15:0] base;
+    model::note("word advance");
+    settle();
+    u_durable.shuffle = 1;
+
+    base = {model::design_w[15:5] + 11'd2, 5'd30};
+    load_watermark(base);
+    u_durable.add(base + 16'd3);
+    u_durable.add(base + 16'd4);
+    u_durable.add(base + 16'd1);
+    settle();
+    wait_watermark();
+    u_durable.add(base + 16'd2);
+    settle();
+    wait_watermark();
+
+    base = {model::design_w[15:5] + 11'd2, 5'd30};
+    load_watermark(base);
+    u_durable.add_range(base + 16'd2, base + 16'd33);
+    u_durable.add(base + 16'd35);
+    u_durable.add(base + 16'd1);
+    settle();
+    wait_watermark();
+    u_durable.add(base + 16'd34);
+    settle();
+    wait_watermark();
+
+    base = {model::design_w[15:5] + 11'd2, 5'd0} - 16'd1;
+    load_watermark(base);
+    u_durable.add_range(base + 16'd2, base + 16'd32);
+    u_durable.add(base + 16'd1);
+    settle();
+    wait_watermark();
+    u_durable.add(model::design_w + 16'd8161);
+    u_durable.add(model::design_w + 16'd8160);
+    settle();
+    verify_status();
+    clear_status();
+    verify_status();
+  endtask
+
   // ===========================================================================
   // Test: ordering of requests that meet
   // ===========================================================================
@@ -1864,8 +1946,11 @@ module mpc_tb;
     end
     settle();
 
-    // the replacement policy one request at a time
-    case_r5();
+    // the replacement policy one request at a time, in the banks that the
+    // review run leaves out
+    for (int b = 0; b < 3; b++) begin
+      case_r5(b, 29);
+    end
 
     // counterexamples of the protocol models
     for (int offset = 1; offset <= 10; offset++) begin
@@ -1911,6 +1996,7 @@ module mpc_tb;
     end
     settle();
     wait_watermark();
+    case_word_advance();
   endtask
 
   // ===========================================================================
