@@ -3,7 +3,7 @@
 // =============================================================================
 
 module mpc_bank #(
-  parameter int FILL_ENGINES = 4
+  parameter int FILL_ENGINES = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,
