@@ -1,0 +1,51 @@
+# =============================================================================
+# config.mk: ORFS settings for the bank partition
+# =============================================================================
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+export DESIGN_NAME     = mpc_bank
+export DESIGN_NICKNAME = mpc_bank
+
+# -----------------------------------------------------------------------------
+# Sources
+# -----------------------------------------------------------------------------
+# Only the bank's own files, so that edits to the top do not rebuild it
+BANK_WRAPPERS        = mpc_ram_256x64 mpc_regfile_32x46 mpc_clock_gate mpc_sync mpc_reset_sync
+export VERILOG_FILES = $(wildcard $(RTL_DIR)/mpc_bank*.sv) \
+                       $(foreach m,$(BANK_WRAPPERS),$(RTL_DIR)/$(m).sv)
+export SDC_FILE     ?= $(SDC_DIR)/mpc_bank.sdc
+export MPC_SDC_FILE  = $(SDC_FILE)
+
+# The RTL default sets the engine count. FILL_ENGINES on the command line
+# overrides it for sizing runs only, since the top instantiates the bank
+# without an override.
+ifdef FILL_ENGINES
+export VERILOG_TOP_PARAMS = FILL_ENGINES $(FILL_ENGINES)
+endif
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+CORE_INSET       = 0.54
+export DIE_AREA  = 0 0 $(BANK_WIDTH) $(BANK_HEIGHT)
+export CORE_AREA = $(CORE_INSET) $(CORE_INSET) \
+                   $(shell echo "$(BANK_WIDTH) - $(CORE_INSET)" | bc) \
+                   $(shell echo "$(BANK_HEIGHT) - $(CORE_INSET)" | bc)
+
+export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/bank_floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/bank_macros.tcl
+export IO_CONSTRAINTS      = $(FLOW_SCRIPTS)/bank_pins.tcl
+export PDN_TCL             = $(FLOW_SCRIPTS)/bank_pdn.tcl
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+export SCAN_CHAINS  = 8
+export SCAN_EXCLUDE = *stage1*

@@ -1,0 +1,69 @@
+# =============================================================================
+# config.mk: ORFS settings for the top with four hardened banks
+# =============================================================================
+
+# The register file view is read too, because the bank RTL that gives the
+# block its ports refers to it.
+SRAM_MASTERS = fakeram7_256x32 fakeram_256x64 fakeregfile_32x46
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+export DESIGN_NAME     = mpc_top
+export DESIGN_NICKNAME = mpc_top
+
+# -----------------------------------------------------------------------------
+# Sources
+# -----------------------------------------------------------------------------
+# The bank is a hardened block here. Its RTL is left out and synthesis takes
+# its Liberty view, which keeps the instances free of parameters.
+export VERILOG_FILES    = $(filter-out $(RTL_DIR)/mpc_bank%.sv,$(wildcard $(RTL_DIR)/*.sv))
+export SDC_FILE        ?= $(SDC_DIR)/mpc_top.sdc
+export MPC_SDC_FILE     = $(SDC_FILE)
+
+# -----------------------------------------------------------------------------
+# Bank views
+# -----------------------------------------------------------------------------
+BANK_VIEWS ?= $(WORK_HOME)/views
+export ADDITIONAL_LEFS += $(BANK_VIEWS)/mpc_bank.lef
+export ADDITIONAL_LIBS += $(BANK_VIEWS)/mpc_bank_slow.lib
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(BANK_VIEWS)/mpc_bank_slow.lib
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(BANK_VIEWS)/mpc_bank_fast.lib
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+# Four banks in a 2x2 array above a strip for the top logic and its SRAMs
+export TOP_STRIP   = 50
+export TOP_CHANNEL = 12
+export TOP_MARGIN  = 4
+TOP_WIDTH  = $(shell echo "2 * $(BANK_WIDTH) + $(TOP_CHANNEL) + 2 * $(TOP_MARGIN)" | bc)
+TOP_HEIGHT = $(shell echo "$(TOP_STRIP) + 2 * $(BANK_HEIGHT) + $(TOP_CHANNEL) + $(TOP_MARGIN)" | bc)
+CORE_INSET = 0.54
+
+export DIE_AREA  = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
+export CORE_AREA = $(CORE_INSET) $(CORE_INSET) \
+                   $(shell echo "$(TOP_WIDTH) - $(CORE_INSET)" | bc) \
+                   $(shell echo "$(TOP_HEIGHT) - $(CORE_INSET)" | bc)
+
+export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_macros.tcl
+export IO_CONSTRAINTS      = $(FLOW_SCRIPTS)/top_pins.tcl
+export PDN_TCL             = $(FLOW_SCRIPTS)/top_pdn.tcl
+export TOP_SRAM_CHANNEL    = 8
+export TOP_SRAM_SETBACK    = 12
+export BUMP_PITCH          = 50
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+export SCAN_CHAINS  = 32
+export SCAN_EXCLUDE        = *stage1* u_tap.*
+export SCAN_EXCLUDE_CLOCKS = tck
+
+# Chains step from the core clock to the configuration clock through a latch
+export SCAN_LOCKUP_CLOCKS  = cfg_clk

@@ -1,0 +1,72 @@
+# =============================================================================
+# top_pdn.tcl: top power grid from rails to the M9 bump straps
+# =============================================================================
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set core  [$block getCoreArea]
+
+# -----------------------------------------------------------------------------
+# Supply nets
+# -----------------------------------------------------------------------------
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# -----------------------------------------------------------------------------
+# Bump straps
+# -----------------------------------------------------------------------------
+# Bumps stand on a 50 um array centred on the die, VDD and VSS alternating
+# in both directions. Every bump row has an M8 pair and every bump column an
+# M9 pair, VDD 3 um below or left of the bump centre and VSS 3 um above or
+# right, so that a 16 um pad lands on both.
+set pitch    $::env(BUMP_PITCH)
+set centre_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
+set centre_y [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
+set core_lx  [expr {[$core xMin] / double($dbu)}]
+set core_ly  [expr {[$core yMin] / double($dbu)}]
+set first_x  [expr {$centre_x - $pitch * floor(($centre_x - $core_lx) / $pitch - 0.1) }]
+set first_y  [expr {$centre_y - $pitch * floor(($centre_y - $core_ly) / $pitch - 0.1) }]
+set strap    1.6
+set offset_x [expr {$first_x - 3.0 - $core_lx}]
+set offset_y [expr {$first_y - 3.0 - $core_ly}]
+
+# -----------------------------------------------------------------------------
+# Core grid
+# -----------------------------------------------------------------------------
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width $strap -spacing [expr {6.0 - $strap}] \
+  -pitch $pitch -offset $offset_y -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width $strap -spacing [expr {6.0 - $strap}] \
+  -pitch $pitch -offset $offset_x -starts_with POWER
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# The default via arrays above M6 break the cut spacing of the deck.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# -----------------------------------------------------------------------------
+# Banks
+# -----------------------------------------------------------------------------
+# Each bank brings its supply out on its M6 straps, joined here from M7.
+define_pdn_grid -name banks -macro -cells mpc_bank -voltage_domains CORE -halo {0 0 0 0}
+add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078
+
+# -----------------------------------------------------------------------------
+# SRAMs
+# -----------------------------------------------------------------------------
+define_pdn_grid -name sram -macro -cells {fakeram_256x64 fakeram7_256x32} \
+  -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid sram -layers {M4 M5}
