@@ -77,7 +77,7 @@
       "+test=mbist +mbist_fault=u_table",
       "+test=reset_core",
       "+test=reset_cfg",
-      "+test=reset_tap",
+      "+test=reset_tap +mbist_fault=u_bank1.u_tag6",
       "+test=review",
       "+test=ordering",
       "+test=random +seed=1",

@@ -132,7 +132,8 @@ set_output_delay {*}$core_arrival -max $scan_output_delay [get_ports scan_out*]
 set_output_delay {*}$core_arrival -min 0                  [get_ports scan_out*]
 
 # scan_en and test_mode arrive from the top's south ports, 100 ps there and
-# about 300 ps of flight.
+# about 300 ps of flight. scan_en is also the test enable of every clock gate,
+# so in the flow its tree is timed against the gates' setup as well.
 set_input_delay {*}$core_arrival -max 400 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_arrival -min 0   [get_ports {scan_en test_mode}]
 

@@ -189,8 +189,9 @@ set_input_delay {*}$core_arrival -min 0   [get_ports {scan_en test_mode}]
 # -----------------------------------------------------------------------------
 
 # Each reset is given 100 ps after the edge of its domain's clock, core_clk
-# for cfg_rst_n because it also resets the divider. In the test modes every
-# reset bypasses its synchronizers and is timed like data over its tree.
+# for cfg_rst_n because the divider's synchronizer and its timed copy run on
+# core_clk. In the test modes every reset bypasses its reset synchronizer and
+# is timed like data over its tree.
 set_input_delay {*}$core_arrival -max 100 [get_ports rst_n]
 set_input_delay {*}$core_arrival -min 0   [get_ports rst_n]
 set_input_delay {*}$core_arrival -max 100 [get_ports cfg_rst_n]
@@ -199,7 +200,8 @@ set_input_delay {*}$tck_arrival  -max 100 [get_ports trst_n]
 set_input_delay {*}$tck_arrival  -min 0   [get_ports trst_n]
 
 # Outside the test modes the resets are asynchronous and reach only their
-# synchronizers. Each is bounded to one period of the fastest clock that
+# synchronizers, rst_n and cfg_rst_n also the first stage of their timed
+# copies on core_clk. Each is bounded to one period of the fastest clock that
 # samples it and has no hold check.
 if {$mode ni $test_modes} {
   # core reset: asynchronous, one core period
@@ -207,7 +209,7 @@ if {$mode ni $test_modes} {
   # core reset: asynchronous, no hold check
   set_false_path -hold -from [get_ports rst_n]
 
-  # configuration reset: asynchronous, one core period for the divider
+  # configuration reset: asynchronous, one core period for the core_clk stages
   set_max_delay -ignore_clock_latency $clk_period -from [get_ports cfg_rst_n]
   # configuration reset: asynchronous, no hold check
   set_false_path -hold -from [get_ports cfg_rst_n]
@@ -224,7 +226,8 @@ if {$mode ni $test_modes} {
 
 # tck is asynchronous to core_clk. Every crossing lands on a synchronizer or
 # is held static by a synchronized handshake. The bound of one core period
-# keeps the bits of a word together.
+# keeps the bits of a word together. It covers both edges of tck, because the
+# start request leaves a falling-edge flop.
 
 # TAP to core: bounded, one core period
 set_max_delay -ignore_clock_latency $clk_period -from [get_clocks tck] -to [get_clocks core_clk]

@@ -31,6 +31,23 @@ placed cells in all, with 67 SRAM macros. The sizing parameter is
 nearest 111,000 cells. It is a parameter of ``mpc_bank`` with no override at
 instantiation.
 
+The first syntheses put the bank well above its estimate, as shown in the
+following table (ORFS synthesis and placement at the slow corner, scan flops
+and clock gates included).
+
+============  ======================  =========================
+FILL_ENGINES  Bank, synthesized       Bank, placed logic cells
+============  ======================  =========================
+4             29,623                  35,692
+8             about 47,800 (generic)  not placed
+============  ======================  =========================
+
+``FILL_ENGINES`` is therefore set to 2, the value nearest the plan, and the
+bank is still above its 25,000-cell estimate. Each engine costs its 512-bit
+burst buffer and two miss-queue slots, and the way state of 256 ways and the
+MBIST collars of 16 macros do not scale with it. The placed count at 2 is
+given in the run records.
+
 2 Address Map and Storage
 =========================
 

@@ -46,11 +46,13 @@ if {[file exists signoff/pending]} {
 set passed 0
 set failed 0
 set opened 0
+set passed_items {}
 proc report {item ok text} {
-  global passed failed opened open_items
+  global passed failed opened open_items passed_items
   if {$ok} {
     puts [format "PASS  %-14s %s" $item $text]
     incr passed
+    lappend passed_items $item
   } elseif {$item in $open_items} {
     puts [format "OPEN  %-14s %s" $item $text]
     incr opened
@@ -514,6 +516,14 @@ report chain_setting [expr {$setting == $chain_count($level)}] "SCAN_CHAINS is $
 # -----------------------------------------------------------------------------
 # Verdict
 # -----------------------------------------------------------------------------
+
+# A pending row whose item now passes is out of date and fails the check.
+foreach item $open_items {
+  if {$item in $passed_items} {
+    puts [format "FAIL  %-14s passes, so its row in signoff/pending must go" $item]
+    incr failed
+  }
+}
 
 puts "check_floorplan $level: $opened open"
 puts "$passed passed, $failed failed"

@@ -45,6 +45,11 @@ model = ["tb/models/fakeram_256x64.sv"]
 name  = "fakeregfile_32x46"
 model = ["tb/models/fakeregfile_32x46.sv"]
 
+# The bank is tested in place, so the top's table RAM is simulated too
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
 # -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------
@@ -62,7 +67,7 @@ reason = "scan flops are swapped in and stitched after floorplan, and the RTL ti
 [[allow]]
 what   = "unread_input"
 names  = ["test_mode"]
-reason = "declared with the scan ports so that the partition's LEF and RTL agree, and the bank has no reset bypass or clock gate of its own"
+reason = "declared with the scan ports so that the partition's LEF and RTL agree. The bank has no reset bypass, and its clock gates take scan_en as their test enable"
 
 # -----------------------------------------------------------------------------
 # Port budgets

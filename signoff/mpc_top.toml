@@ -137,16 +137,25 @@ from   = ["rst_n", "cfg_rst_n", "trst_n"]
 modes  = ["shift", "capture"]
 reason = "test_mode bypasses the reset synchronizers, so the tester drives each reset as timed data"
 
+# The timed copies must come ahead of the reset entry, which would otherwise
+# take these two crossings as well.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_n", "cfg_rst_n"]
+to     = ["u_core_timed_reset_sync.stage1*", "u_cfg_timed_reset_sync.stage1*"]
+modes  = ["func", "mbist"]
+reason = "each port level is sampled on core_clk by a two-stage chain without reset, whose output is the synchronous reset of the flops that cross between core_clk and cfg_clk, so both assertion and release land on a core edge"
+
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "cfg_rst_n", "trst_n"]
 modes  = ["func", "mbist"]
-reason = "each reset asserts asynchronously and is released through a synchronizer in its own domain"
+reason = "each reset asserts asynchronously and is released through a synchronizer in its own domain, and the divider's synchronizer on core_clk takes rst_n or cfg_rst_n, so it clears only while both are low"
 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_tap.mbist_request*"]
-reason = "the MBIST_START pulse lasts a whole tck cycle and is synchronized into core_clk"
+reason = "the MBIST start request is a level held for one whole tck period from the falling edge in Update-DR, synchronized into core_clk"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -157,6 +166,11 @@ reason = "MBIST done is a level, synchronized into tck"
 scheme = "qualified"
 from   = ["u_mbist.fail_q*"]
 reason = "fail bits change only while MBIST runs, and the TAP selects them only once done has passed u_mbist_done_sync"
+
+[[crossing]]
+scheme = "static"
+from   = ["u_bank*.fill_req_engine[2]", "u_bank*.flush_word_engine[2]"]
+reason = "with two fill engines the bank ties bit 2 of its engine numbers low (it stays low up to four), so these pins are constant and its Liberty view gives them no arc"
 
 # -----------------------------------------------------------------------------
 # Structure
