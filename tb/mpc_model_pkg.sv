@@ -128,11 +128,14 @@ package mpc_model_pkg;
   // Map contents before any flush
   // ===========================================================================
 
+  // Every bit below the marker nibble takes both values across pages, so
+  // that each bit of the fill and flush data paths is exercised.
   function automatic word_t map_initial(page_t page, int entry);
-    logic [31:0] mix;
-    mix = 32'(page) * 32'h9E37_79B1 ^ (32'(entry) + 32'h7F4A_7C15) * 32'h85EB_CA77;
-    mix = mix ^ (mix >> 13);
-    return {4'hA, page, 3'(entry), mix[27:0]};
+    logic [63:0] mix;
+    mix = {32'd0, page, 3'(entry)} * 64'h9E37_79B9_7F4A_7C15;
+    mix = (mix ^ (mix >> 31)) * 64'hBF58_476D_1CE4_E5B9;
+    mix = mix ^ (mix >> 29);
+    return {4'hA, mix[59:0]};
   endfunction
 
   // ===========================================================================

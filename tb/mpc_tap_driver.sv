@@ -136,6 +136,20 @@ module mpc_tap_driver (
     scans++;
   endtask
 
+  // Capture, then Exit1 straight to Update
+  task automatic capture_update(input bit instruction);
+    logic seen;
+    step(1'b1, 1'b0, seen);
+    if (instruction) begin
+      step(1'b1, 1'b0, seen);
+    end
+    step(1'b0, 1'b0, seen);
+    step(1'b1, 1'b0, seen);
+    step(1'b1, 1'b0, seen);
+    step(1'b0, 1'b0, seen);
+    scans++;
+  endtask
+
   // Capture, then Exit1, Pause and Exit2 before the first shift, a pause
   // after bit split - 1, and Exit2 straight to Update at the end
   task automatic shift_paused(input bit instruction, input int length, input int split,

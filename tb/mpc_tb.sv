@@ -600,6 +600,7 @@ module mpc_tb;
   logic [15:0] segment_head       = 16'd0;
   int          update_share       = 45;
   int          behind_share       = 10;
+  int          pending_share      = 10;
   int          segment_every      = 24;
   int          update_count_since = 0;
 
@@ -624,6 +625,13 @@ module mpc_tb;
     end
     if (model::chance(behind_share)) begin
       return model::design_w - 16'(model::range(0, 400));
+    end
+
+    // a segment still waiting for its notice but older than the newest, so
+    // that the last update of a page does not always carry its newest segment
+    if (model::chance(pending_share) && distance(segment_head, model::design_w) > 1 &&
+        distance(segment_head, model::design_w) <= WINDOW) begin
+      return model::design_w + 16'(model::range(1, distance(segment_head, model::design_w) - 1));
     end
     return segment_head;
   endfunction
@@ -924,6 +932,14 @@ module mpc_tb;
     u_tap.shift_dr(9, {120'd0, pattern}, captured);
     if (captured[8:0] !== {pattern, 1'b0}) begin
       model::fail($sformatf("BYPASS loaded through Pause-IR shifted %b, expected %b", captured[8:0], {pattern, 1'b0}));
+    end
+
+    // Capture-IR then Update-IR loads the captured 0001, which is IDCODE
+    u_tap.capture_update(1'b0);
+    u_tap.capture_update(1'b1);
+    u_tap.shift_dr(32, 128'd0, captured);
+    if (captured[31:0] !== IDCODE_VALUE) begin
+      model::fail($sformatf("IDCODE after an IR capture without shift %h, expected %h", captured[31:0], IDCODE_VALUE));
     end
   endtask
 
@@ -1458,6 +1474,16 @@ module mpc_tb;
     for (int t = 1; t < 8; t++) begin
       step_request(pages[t], 1'b0, 1);
     end
+
+    // Ways 3 and 7 turn dirty with a segment after W. The notice of that
+    // segment makes them eligible through the durable walk, which is given
+    // 200 idle edges before the next miss.
+    step_request(pages[3], 1'b1, 5, model::design_w + 16'd1);
+    step_request(pages[7], 1'b1, 6, model::design_w + 16'd1);
+    u_durable.add(model::design_w + 16'd1);
+    settle();
+    wait_watermark();
+    wait_edges(200);
     step_request(make_page(bank, set, 900), 1'b0, 0);
     for (int t = 2; t < 8; t++) begin
       step_request(pages[t], 1'b0, 3);
@@ -1848,10 +1874,21 @@ module mpc_tb;
     u_fill.beat_gap = 20;
   endtask
 
+  // both ends of the window after the last advance of W
+  task automatic window_ends();
+    u_durable.add(model::design_w + 16'd8161);
+    u_durable.add(model::design_w + 16'd8160);
+    settle();
+    verify_status();
+    clear_status();
+    verify_status();
+  endtask
+
   // W + 1 at bit 31 of a table word with no notice, while the words after it
-  // already hold notices: once one word, once a full word and the next; then
-  // a word completed by the notice of W + 1, followed by both ends of the
-  // window. Bit 14 of the window end is 0 here, unlike in the review run.
+  // already hold notices: one word, a full word and the next, a full word
+  // and then notices in order. Last, a word completed by the notice of W + 1,
+  // followed by both ends of the window. Bit 14 of the window end is 0 here,
+  // unlike in the review run.
   task automatic case_word_advance();
     logic [15:0] base;
     model::note("word advance");
@@ -1868,6 +1905,7 @@ module mpc_tb;
     u_durable.add(base + 16'd2);
     settle();
     wait_watermark();
+    window_ends();
 
     base = {model::design_w[15:5] + 11'd2, 5'd30};
     load_watermark(base);
@@ -1879,6 +1917,18 @@ module mpc_tb;
     u_durable.add(base + 16'd34);
     settle();
     wait_watermark();
+    window_ends();
+
+    base = {model::design_w[15:5] + 11'd2, 5'd30};
+    load_watermark(base);
+    u_durable.add_range(base + 16'd2, base + 16'd33);
+    u_durable.add(base + 16'd1);
+    settle();
+    wait_watermark();
+    u_durable.add_range(base + 16'd34, base + 16'd66);
+    settle();
+    wait_watermark();
+    window_ends();
 
     base = {model::design_w[15:5] + 11'd2, 5'd0} - 16'd1;
     load_watermark(base);
@@ -1886,12 +1936,7 @@ module mpc_tb;
     u_durable.add(base + 16'd1);
     settle();
     wait_watermark();
-    u_durable.add(model::design_w + 16'd8161);
-    u_durable.add(model::design_w + 16'd8160);
-    settle();
-    verify_status();
-    clear_status();
-    verify_status();
+    window_ends();
   endtask
 
   // ===========================================================================
@@ -1990,7 +2035,7 @@ module mpc_tb;
     // W read while notices arrive out of order
     u_durable.shuffle      = 32;
     u_durable.idle_percent = 0;
-    u_durable.add_range(16'd30001, 16'd30400);
+    u_durable.add_range(model::design_w + 16'd1, model::design_w + 16'd400);
     for (int i = 0; i < 12; i++) begin
       reg_read(REG_WATERMARK, data);
     end
