@@ -2,40 +2,44 @@
 # common.mk: flow settings shared by the bank and the top
 # =============================================================================
 
-PROJECT_DIR    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+PROJECT_DIR         := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 export FLOW_SCRIPTS := $(PROJECT_DIR)/flow/scripts
-RTL_DIR        ?= $(PROJECT_DIR)/rtl
-SDC_DIR        ?= $(PROJECT_DIR)/constraints
-ASAP7_DIR      := $(FLOW_HOME)/platforms/asap7
+RTL_DIR             ?= $(PROJECT_DIR)/rtl
+SDC_DIR             ?= $(PROJECT_DIR)/constraints
+ASAP7_DIR           := $(FLOW_HOME)/platforms/asap7
 
-export PLATFORM = asap7
+export PLATFORM      = asap7
+
+# Value of the arithmetic in $(1), to three decimals
+calc = $(shell awk 'BEGIN { printf "%.3f", $(1) }')
 
 # -----------------------------------------------------------------------------
 # Bank outline
 # -----------------------------------------------------------------------------
 # Both levels read these, so that the top array follows the bank outline.
-export BANK_WIDTH       ?= 227.34
-export BANK_HEIGHT      ?= 113.67
-export BANK_KEEPOUT     = 24
-export BANK_DATA_CHANNEL = 8
-export BANK_TAG_CHANNEL  = 6
-export BANK_TAG_GAP      = 8
+export BANK_WIDTH        ?= 204.12
+export BANK_HEIGHT       ?= 102.06
+export BANK_KEEPOUT       = 24
+export BANK_DATA_CHANNEL  = 8
+export BANK_TAG_CHANNEL   = 6
+export BANK_TAG_GAP       = 8
 
 # -----------------------------------------------------------------------------
 # Macro views
 # -----------------------------------------------------------------------------
-SRAM_MASTERS   ?= fakeram_256x64 fakeregfile_32x46
+SRAM_MASTERS           ?= fakeram_256x64 fakeregfile_32x46
+SRAM_LIBS               = $(foreach m,$(SRAM_MASTERS),$(ASAP7_DIR)/lib/NLDM/$(m).lib)
 export SRAM_MASTERS
 export ADDITIONAL_LEFS += $(foreach m,$(SRAM_MASTERS),$(ASAP7_DIR)/lef/$(m).lef)
-SRAM_LIBS              = $(foreach m,$(SRAM_MASTERS),$(ASAP7_DIR)/lib/NLDM/$(m).lib)
 export ADDITIONAL_LIBS += $(SRAM_LIBS)
 export GDS_ALLOW_EMPTY  = fake.*
 
 # -----------------------------------------------------------------------------
 # Synthesis
 # -----------------------------------------------------------------------------
-# Map at the slow corner. The adder map and the early abc pass are left out
-# because they gave slower logic at this size.
+# Map at the slow corner. Adders are left to abc and the generic abc pass
+# before mapping is skipped, so that abc maps the whole netlist for delay.
+# The first threshold voltage named gives the flops and clock buffers.
 export SYNTH_HDL_FRONTEND = slang
 export CORNER             = WC
 export ASAP7_USE_VT       = LVT RVT SLVT
@@ -54,10 +58,14 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
-export MACRO_ROWS_HALO_X  = 1.0
-export MACRO_ROWS_HALO_Y  = 1.0
-export SCAN_ENABLE_PORT   = scan_en
-export TEST_MODE_PORT     = test_mode
+# Repair before placement works on wire-load estimates and on the unbuffered
+# reset and scan nets, and timing-driven placement removes the buffers it
+# sizes anyway. The synthesis buffers go at once, and repair starts placed.
+export REMOVE_ABC_BUFFERS  = 1
+export MACRO_ROWS_HALO_X   = 1.0
+export MACRO_ROWS_HALO_Y   = 1.0
+export SCAN_ENABLE_PORT    = scan_en
+export TEST_MODE_PORT      = test_mode
 
 # -----------------------------------------------------------------------------
 # Placement
@@ -66,11 +74,11 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_GLOBAL_PLACE_TCL          = $(FLOW_SCRIPTS)/pre_global_place.tcl
 export PRE_RESIZE_TCL                = $(FLOW_SCRIPTS)/pre_resize.tcl
 export POST_DETAIL_PLACE_TCL         = $(FLOW_SCRIPTS)/post_detail_place.tcl
-export PLACE_DENSITY      ?= 0.60
-export SETUP_SLACK_MARGIN  = 0
-export HOLD_SLACK_MARGIN   = 10
-export TNS_END_PERCENT     = 100
-export SKIP_REPORT_METRICS ?= 0
+export PLACE_DENSITY                ?= 0.60
+export SETUP_SLACK_MARGIN             = 0
+export HOLD_SLACK_MARGIN              = 10
+export TNS_END_PERCENT                = 100
+export SKIP_REPORT_METRICS           ?= 0
 
 # -----------------------------------------------------------------------------
 # Clock tree
@@ -78,3 +86,7 @@ export SKIP_REPORT_METRICS ?= 0
 # Setup and hold are repaired after the tree with the constraints read again,
 # so the stock repair inside the tree step is skipped.
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/pre_cts.tcl
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
+export SRAM_CLOCK_PINS        = clk rclk wclk
+export SKIP_CTS_HOLD_REPAIR   ?= 0

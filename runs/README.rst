@@ -1,8 +1,10 @@
 Flow runs
 =========
 
-Every run of the physical flow that decided something is listed here, failed
-ones included, with its record beside this file. Timing is read at the slow
+The bank partition and the top are built by the flow in ``flow/``, the bank
+first, because the top reads the bank's views. Every run of that flow that
+decided something is listed here, failed ones included, with its record
+beside this file. Timing is read at the slow
 corner (setup) and the fast corner (hold) from the placed database, with ideal
 clocks, 5% derates and the uncertainties of the constraints. Setup and hold
 are given in the func mode of the committed constraints, which hold
@@ -19,17 +21,29 @@ estimate found over capacity, which counts the macros' blocked layers too.
 DRC is the count of placement violations after detailed placement. Area is
 the placed standard-cell area, taps included.
 
-=========  ========================  ================  ============  ========  ==========  ========  ========  =====  ==========  ======  ========
-Run        RTL                       Outline (um)      Stage         WNS (ps)  TNS (ps)    Hold      Overflow  DRC    Area (um2)  Util.   Cells
-=========  ========================  ================  ============  ========  ==========  ========  ========  =====  ==========  ======  ========
-bank_01    bank 07:44, FE 4          200.34 x 100.17   3_5 placed    -70.2     -3,780      1.8       9.4%      0      6,688       68.4%   47,528
-bank_02    bank 07:50, FE 4          227.34 x 113.67   3_5 placed    6.2       0           5.6       6.1%      0      6,716       52.8%   47,607
-top_01     top 07:32, early bank     420.68 x 266.34   3_3 stopped   -         -           -         35.8%     -      -           -       -
-=========  ========================  ================  ============  ========  ==========  ========  ========  =====  ==========  ======  ========
+=========  ==================  ================  =============  ========  ==========  =====  ========  ===  ==========  =====  ======
+Run        RTL                 Outline (um)      Stage          WNS (ps)  TNS (ps)    Hold   Overflow  DRC  Area (um2)  Util.  Cells
+=========  ==================  ================  =============  ========  ==========  =====  ========  ===  ==========  =====  ======
+bank_01    07:44, FE 4         200.34 x 100.17   3_5 placed     -70.2     -3,780      1.8    9.4%      0    6,688       68.4%  47,528
+bank_02    07:50, FE 4         227.34 x 113.67   3_5 placed     6.2       0           5.6    6.1%      0    6,716       52.8%  47,607
+bank_03    09:20, FE 2         227.34 x 113.67   3_3 stopped    -         -           -      -         -    -           -      -
+bank_04    09:34, FE 2         214.38 x 107.19   3_3 stopped    -         -           -      -         -    -           -      -
+bank_05    09:34, FE 2         204.12 x 102.06   3_5 placed     2.9       0           -0.3   5.8%      0    4,381       54.2%  28,714
+bank_05    09:34, FE 2         204.12 x 102.06   4_1 tree       24.0      0           -90.3  -         0    -           -      -
+top_01     07:32, early bank   420.68 x 266.34   3_3 stopped    -         -           -      35.8%     -    -           -      -
+top_02     08:48, bank_02      474.68 x 293.34   3_5 stopped    -4,450    -           -      -         -    -           -      -
+top_03     09:27, bank_02      474.68 x 293.34   3_5 placed     15.5      0           3.8    38.4%     0    3,038       -      20,620
+top_04     09:27, bank_05      428.24 x 270.12   3_5 placed     46.4      0           -26.4  36.2%     0    2,967       -      20,207
+=========  ==================  ================  =============  ========  ==========  =====  ========  ===  ==========  =====  ======
 
-FE is FILL_ENGINES. Util. is cells, taps and macros over the core less the
-keep-out. In the flow mode, bank_02 reads -632.3 ps, all of it on the
-``scan_en`` tree (see ``bank_01_first_outline.rst``).
+FE is FILL_ENGINES, and the RTL column gives the time of the newest source
+file of the level. Util. is cells, taps and macros over the core less the
+keep-out. The tree row of bank_05 is read after the clock tree and the setup
+repair, without the hold pass, with propagated clocks. In the flow mode the
+placed banks read -632.3 ps (bank_02) and -751.3 ps (bank_05), all of it on
+the ``scan_en`` tree (see ``bank_01_first_outline.rst``), and top_04 reads
+-1,161 ps. The top rows use the bank's views named in the RTL column, and
+their hold is read with ideal top clocks against the banks' propagated ones.
 
 2 Records
 ---------
@@ -42,10 +56,16 @@ Record                                  Decision
 ``bank_01_first_outline.rst``           Bank outline from 53% utilization, scan controls held
                                         during placement, functional setup repair after it
 ``top_01_scan_enable_crash.rst``        Scan enable net held during global placement
+``top_02_placed_bank_views.rst``        Bank views written after the bank's clock tree
+``bank_05_outline_two_engines.rst``     Outline recomputed for two fill engines, SRAM clock
+                                        pins on the register tree, hold pass left open
+``top_04_placed.rst``                   Top on the sized bank, synthesis buffers removed
+                                        instead of repair before placement
 ======================================  =====================================================
 
 3 Pictures
 ----------
 
-``mpc_bank_placed.png`` shows the placed bank of bank_02, with the cell
-density as a heat map over the macro rows and the south pins.
+``mpc_bank_placed.png`` shows the placed bank of bank_05 and
+``mpc_top_placed.png`` the placed top, each with the cell density as a heat
+map over the macros and the pins.

@@ -30,8 +30,7 @@ endif
 CORE_INSET       = 0.54
 export DIE_AREA  = 0 0 $(BANK_WIDTH) $(BANK_HEIGHT)
 export CORE_AREA = $(CORE_INSET) $(CORE_INSET) \
-                   $(shell echo "$(BANK_WIDTH) - $(CORE_INSET)" | bc) \
-                   $(shell echo "$(BANK_HEIGHT) - $(CORE_INSET)" | bc)
+                   $(call calc,$(BANK_WIDTH) - $(CORE_INSET)) $(call calc,$(BANK_HEIGHT) - $(CORE_INSET))
 
 export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/bank_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/bank_macros.tcl
@@ -47,5 +46,5 @@ export MAX_ROUTING_LAYER = M6
 # -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------
-export SCAN_CHAINS  = 8
-export SCAN_EXCLUDE = *stage1*
+export SCAN_CHAINS   = 8
+export SCAN_EXCLUDE  = *stage1*

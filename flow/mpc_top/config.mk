@@ -22,7 +22,8 @@ export MPC_SDC_FILE     = $(SDC_FILE)
 # -----------------------------------------------------------------------------
 # Bank views
 # -----------------------------------------------------------------------------
-BANK_VIEWS ?= $(WORK_HOME)/views
+# Written by make bank-abstract
+BANK_VIEWS             ?= $(WORK_HOME)/views
 export ADDITIONAL_LEFS += $(BANK_VIEWS)/mpc_bank.lef
 export ADDITIONAL_LIBS += $(BANK_VIEWS)/mpc_bank_slow.lib
 export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(BANK_VIEWS)/mpc_bank_slow.lib
@@ -35,14 +36,13 @@ export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(BANK_VIEWS)/mpc_ba
 export TOP_STRIP   = 50
 export TOP_CHANNEL = 12
 export TOP_MARGIN  = 4
-TOP_WIDTH  = $(shell echo "2 * $(BANK_WIDTH) + $(TOP_CHANNEL) + 2 * $(TOP_MARGIN)" | bc)
-TOP_HEIGHT = $(shell echo "$(TOP_STRIP) + 2 * $(BANK_HEIGHT) + $(TOP_CHANNEL) + $(TOP_MARGIN)" | bc)
+TOP_WIDTH  = $(call calc,2 * $(BANK_WIDTH) + $(TOP_CHANNEL) + 2 * $(TOP_MARGIN))
+TOP_HEIGHT = $(call calc,$(TOP_STRIP) + 2 * $(BANK_HEIGHT) + $(TOP_CHANNEL) + $(TOP_MARGIN))
 CORE_INSET = 0.54
 
 export DIE_AREA  = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
 export CORE_AREA = $(CORE_INSET) $(CORE_INSET) \
-                   $(shell echo "$(TOP_WIDTH) - $(CORE_INSET)" | bc) \
-                   $(shell echo "$(TOP_HEIGHT) - $(CORE_INSET)" | bc)
+                   $(call calc,$(TOP_WIDTH) - $(CORE_INSET)) $(call calc,$(TOP_HEIGHT) - $(CORE_INSET))
 
 export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_macros.tcl
@@ -61,7 +61,7 @@ export MAX_ROUTING_LAYER = M7
 # -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------
-export SCAN_CHAINS  = 32
+export SCAN_CHAINS         = 32
 export SCAN_EXCLUDE        = *stage1* u_tap.*
 export SCAN_EXCLUDE_CLOCKS = tck
 

@@ -81,15 +81,20 @@ puts $stream "func_hold_wns_ps  [slack_ps min]"
 # -----------------------------------------------------------------------------
 # Worst paths in the func mode
 # -----------------------------------------------------------------------------
-puts $stream "\nWorst endpoints (slow corner, func mode)"
-puts $stream [format "%-8s %-60s %s" slack_ps startpoint endpoint]
-foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 40 \
-                -endpoint_path_count 1 -sort_by_slack] {
-  set start [get_full_name [get_property $path startpoint]]
-  set end   [get_full_name [get_property $path endpoint]]
-  set slack [get_property $path slack]
-  puts $stream [format "%-8.1f %-60s %s" $slack $start $end]
+proc list_paths {stream title count args} {
+  puts $stream "\n$title"
+  puts $stream [format "%-8s %-60s %s" slack_ps startpoint endpoint]
+  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count $count \
+                  -endpoint_path_count 1 -sort_by_slack {*}$args] {
+    puts $stream [format "%-8.1f %-60s %s" [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
 }
+set registers [all_registers -clock_pins]
+list_paths $stream "Worst internal endpoints (slow corner, func mode)" 25 \
+  -from $registers -to [all_registers -data_pins]
+list_paths $stream "Worst input paths" 8 -from [all_inputs]
+list_paths $stream "Worst output paths" 8 -to [all_outputs]
 puts $stream ""
 close $stream
 
