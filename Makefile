@@ -10,7 +10,9 @@ WORK_HOME := $(CURDIR)/build/flow
 # DFFHQx4 has no scan twin.
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(WORK_HOME) \
+# The flow's own make is not safe in parallel, and CI runs several checks
+# side by side, so it always runs one target at a time.
+ORFS = $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) WORK_HOME=$(WORK_HOME) \
        NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)"
 BANK = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/mpc_bank/config.mk
 TOP  = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/mpc_top/config.mk
@@ -67,7 +69,7 @@ bank-abstract:
 	cp $(addprefix $(BANK_RESULTS)/,mpc_bank.lef mpc_bank_slow.lib mpc_bank_fast.lib) $(WORK_HOME)/views/
 
 $(BANK_VIEW_LEF):
-	$(MAKE) bank-place bank-cts-views bank-abstract
+	$(MAKE) -j 1 bank-place bank-cts-views bank-abstract
 
 # -----------------------------------------------------------------------------
 # Top

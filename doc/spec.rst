@@ -38,6 +38,7 @@ and clock gates included).
 ============  ======================  =========================
 FILL_ENGINES  Bank, synthesized       Bank, placed logic cells
 ============  ======================  =========================
+2             23,302                  28,714 (run bank_05)
 4             29,623                  35,692
 8             about 47,800 (generic)  not placed
 ============  ======================  =========================
@@ -45,8 +46,10 @@ FILL_ENGINES  Bank, synthesized       Bank, placed logic cells
 ``FILL_ENGINES`` is therefore set to 2, the value nearest the plan, and the
 bank is still above its 25,000-cell estimate. Each engine costs its 512-bit
 burst buffer and two miss-queue slots, and the way state of 256 ways and the
-MBIST collars of 16 macros do not scale with it. The placed count at 2 is
-given in the run records.
+MBIST collars of 16 macros do not scale with it. Placement adds about a
+quarter to the synthesized count, mostly the scan multiplexer and tie cell of
+each asynchronously reset flop, since no ASAP7 scan flop has an asynchronous
+reset.
 
 2 Address Map and Storage
 =========================
