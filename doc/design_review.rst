@@ -35,7 +35,7 @@ unless the interface specification is named.
      - high
      - Requests to the page park until all eight words are staged, and only
        later updates set redirty (Section 6.5).
-     - Bench case: forced flush, then an update to the same page in each of
+     - Run ``review``, ``ordering``. Bench case: forced flush, then an update to the same page in each of
        the next ten cycles. The flush carries the old copy and the page stays
        dirty. Murphi pipeline model.
    * - R2
@@ -47,7 +47,7 @@ unless the interface specification is named.
      - The installation is a pipeline operation covered by the tag
        forwarding, and the engine matches P until its last parked request
        has passed E3 (Sections 4.3 and 5.2).
-     - Bench case: lookups and updates to P in every cycle around its
+     - Run ``review``, ``ordering``. Bench case: lookups and updates to P in every cycle around its
        installation, checked against the reference model. Murphi pipeline
        model.
    * - R3
@@ -57,7 +57,7 @@ unless the interface specification is named.
      - high
      - Credit acceptance: ``req_ready`` only while the free slots outnumber
        the requests in E1 to E3, so a miss always parks (Section 4.2).
-     - Bench case: a burst of misses to one page longer than the miss queue,
+     - Run ``review``. Bench case: a burst of misses to one page longer than the miss queue,
        with slow fills. Every response returns before the watchdog.
    * - R4
      - Three banks return hits every cycle while the fourth replays a parked
@@ -67,7 +67,7 @@ unless the interface specification is named.
      - A response queue at the merge, bypassed when empty. A lookup is
        accepted, and a replay started, only with a free place
        (Section 4.5).
-     - Bench case: full-rate hits in three banks with misses replaying in the
+     - Run ``review``. Bench case: full-rate hits in three banks with misses replaying in the
        fourth. The scoreboard checks that every ID returns once.
    * - R5
      - The replay of the request that caused a fill promoted the page at
@@ -78,7 +78,7 @@ unless the interface specification is named.
      - The causing request keeps RRPV 3 or 2. A dirty, durable, unpinned
        way is a candidate, and when chosen it is flushed and the miss
        chooses again (Sections 3.1 and 3.2).
-     - Reference model against the sequence example of "ARW: Efficient
+     - Run ``review``, ``ordering``. Reference model against the sequence example of "ARW: Efficient
        Replacement Policies for Phase Change Memory and NAND Flash",
        Section 3.3. Bench case: a victim choice with one dirty durable way
        at RRPV 3.
@@ -91,7 +91,7 @@ unless the interface specification is named.
      - ``rst_n`` also resets the fill, flush and durable partners, as
        ARESETn does for AXI. Updates wait for a WATERMARK load after a core
        reset (Section 7.2).
-     - Bench run: core reset alone in mid-traffic with the east partners
+     - Run ``reset_core``. Bench run: core reset alone in mid-traffic with the east partners
        reset with it, and a lookup in the first cycle after the release.
    * - R7
      - A dirty page keeps segment 0 while W reaches 32,000, then takes an
@@ -102,7 +102,7 @@ unless the interface specification is named.
      - A durable flag per way, set by every E3 read and by an idle-cycle
        walk. A durable stored segment is replaced, and the serial maximum is
        taken only when both are not durable (Sections 6.3 and 6.4).
-     - Bench case with these numbers, and one in which W wraps past 65,535.
+     - Run ``review``. Bench case with these numbers, and one in which W wraps past 65,535.
        Murphi message model with segment numbers.
    * - R8
      - The single-port table needs two cycles per notice, and the notice
@@ -112,7 +112,7 @@ unless the interface specification is named.
      - ``durable_ready`` with a notice queue, a cleared flop per word and a
        window of 8,160 (Section 6.2). The notice rate is stated in the
        interface specification, Section 6.3.
-     - Bench case: notices at full rate, out of order, at both ends of the
+     - Run ``review``. Bench case: notices at full rate, out of order, at both ends of the
        window and one beyond it, which sets STATUS.notice_error.
    * - R9
      - Hits to one way every cycle keep a fill of that way from its macro.
@@ -123,7 +123,7 @@ unless the interface specification is named.
      - Every engine buffers its whole burst, so ``fill_rready`` stays high,
        and a fill write or flush read that has waited eight cycles takes the
        macro (Section 4.4).
-     - Bench case: a hit stream to one way with a fill and a flush on that
+     - Run ``review``. Bench case: a hit stream to one way with a fill and a flush on that
        way. Both finish within the watchdog.
    * - R10
      - The plan scaled every SRAM figure by enable duty, which gave about
@@ -141,7 +141,7 @@ unless the interface specification is named.
      - medium
      - The merge select moves into E6, which is the ``lookup_resp``
        register, so seven stages remain (Section 4.1).
-     - Bench figure ``hit_latency_cycles``, held to at most 8.
+     - Run ``workload``, ``review``. Bench figure ``hit_latency_cycles``, held to at most 8.
    * - S1
      - W is 1,000. A notice for 1,001 is accepted, so the user may send an
        update with segment 9,161. It reaches E3 before the banks see the new
@@ -152,7 +152,7 @@ unless the interface specification is named.
      - The banks treat 16,383 segments after W as not durable, and each
        notice is range-checked only after the advance for earlier ones
        (Sections 6.2 and 6.3).
-     - Bench case with these numbers. The page is not flushed until 9,161
+     - Run ``review``. Bench case with these numbers. The page is not flushed until 9,161
        is notified, the notice is not rejected, and W ends at 9,161. Murphi
        message model.
    * - S2
@@ -163,7 +163,7 @@ unless the interface specification is named.
      - high
      - Every pinned way is ineligible, valid or not, and a fill's pin lasts
        until its last parked request has passed E3 (Sections 3.2 and 3.3).
-     - Bench case: two misses to different pages of one empty set in
+     - Run ``review``, ``ordering``. Bench case: two misses to different pages of one empty set in
        consecutive cycles, with updates to the first page after its fill.
        Murphi pipeline model.
    * - S3
@@ -173,7 +173,7 @@ unless the interface specification is named.
      - high
      - ``durable_ready`` stays low, like ``update_ready``, until WATERMARK
        has been written (Section 6.2).
-     - Bench case: core reset, a notice presented at once, and WATERMARK
+     - Run ``reset_core``. Bench case: core reset, a notice presented at once, and WATERMARK
        loaded later. The notice is accepted only after the load and W
        advances.
    * - S4
@@ -183,7 +183,7 @@ unless the interface specification is named.
      - medium
      - One place is kept for replays, and ``rsp_replay_ok`` goes to the
        banks in rotation (Section 4.5).
-     - Bench case: an unbroken hit stream in three banks and a lookup miss
+     - Run ``review``. Bench case: an unbroken hit stream in three banks and a lookup miss
        in the fourth, whose response must arrive while the stream runs.
    * - S5
      - ``cfg_rst_n`` asserts just before a core edge while W is being
@@ -194,6 +194,6 @@ unless the interface specification is named.
      - Flops that drive the other synchronous domain take a reset that is
        registered on the core clock on both edges, so the path is timed
        (Section 7.2).
-     - Sign-off timing of the registered reset paths in every mode. Bench
-       case: configuration reset alone during a WATERMARK write, after which
+     - Sign-off timing of the registered reset paths in every mode. Run
+       ``reset_cfg``: configuration reset alone during a WATERMARK write, after which
        W is either the old or the written value.

@@ -10,8 +10,9 @@ ASAP7_DIR           := $(FLOW_HOME)/platforms/asap7
 
 export PLATFORM      = asap7
 
-# Value of the arithmetic in $(1), to three decimals
-calc = $(shell awk 'BEGIN { printf "%.3f", $(1) }')
+# Value of the arithmetic in $(1), to three decimals. The flow expands every
+# variable once without arguments, so an empty $(1) gives nothing.
+calc = $(if $(1),$(shell awk 'BEGIN { printf "%.3f", $(1) }'))
 
 # -----------------------------------------------------------------------------
 # Bank outline
