@@ -491,10 +491,11 @@ only. W, STATUS and the MBIST registers are reset by ``rst_n`` only.
 A write to WATERMARK loads W into the durability table and the banks, clears
 every recorded notice and sets STATUS.wmark_loaded. A read returns the
 current W, which moves as notices arrive. The B response is sent once the
-load has taken effect in the core, so a read accepted at or after the edge
-that raises ``axil_bvalid`` returns the new W. STATUS.wmark_loaded then reads
-1, and ``update_ready`` and ``durable_ready`` rise one ``cfg_clk`` cycle
-after that edge. A WATERMARK write that
+load has taken effect in the core. A read accepted at or after the
+``cfg_clk`` edge at which ``axil_bvalid`` is first sampled high returns the
+new W, and STATUS.wmark_loaded reads 1 from then. ``update_ready`` and
+``durable_ready`` are high at the next ``cfg_clk`` edge, one configuration
+cycle later. A WATERMARK write that
 reaches the core while ``rst_n`` holds the core in reset is lost, and the
 write must be repeated after the release (STATUS.wmark_loaded shows whether
 it was taken).

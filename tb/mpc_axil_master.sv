@@ -150,11 +150,18 @@ module mpc_axil_master (
       if (!(write_busy && aw_done && w_done)) begin
         model::fail("axil_bvalid without a write whose AW and W have transferred");
       end else if (!b_seen) begin
-        // the load takes effect within eight core cycles after bvalid rises
+        // The load has taken effect at the cfg_clk edge that first shows
+        // bvalid, so a read accepted there or later sees the new W and
+        // wmark_loaded 1. After a first load the readies are sampled high
+        // one cfg_clk cycle later, and not before.
         b_seen = 1'b1;
-        if ({write_now.address[7:2], 2'b00} == REG_WATERMARK && axil_bresp == 2'b00) begin
-          model::load_w(write_now.data[15:0]);
-          model::status_settle[ST_LOADED] = model::edge_now + WMARK_SETTLE;
+        if ({write_now.address[7:2], 2'b00} == REG_WATERMARK && axil_bresp == 2'b00 &&
+            write_now.strobe[1:0] != 2'b00) begin
+          if (!model::w_loaded) begin
+            model::ready_open_edge = model::edge_now + 1;
+          end
+          model::load_w(write_now.data[15:0], model::edge_now);
+          model::status_settle[ST_LOADED] = model::edge_now - 1;
         end
       end
       if (write_busy && aw_done && w_done && b_ready) begin

@@ -48,6 +48,7 @@ module mpc_fill_slave (
   read_t  reads [int];
   page_t  fetched [$];
   longint fetched_edge [$];
+  longint burst_end [page_t];
   int     errors_sent = 0;
 
   bit          ar_waiting   = 1'b0;
@@ -153,6 +154,7 @@ module mpc_fill_slave (
       end
       item.beat++;
       if (item.beat == 8) begin
+        burst_end[item.page] = model::edge_now;
         reads.delete(beat_id);
       end else begin
         reads[beat_id] = item;

@@ -11,7 +11,6 @@ package mpc_model_pkg;
   localparam int          WINDOW         = 8160;
   localparam int          HIT_LATENCY    = 7;
   localparam int          RESET_RISE     = 4;
-  localparam int          WMARK_SETTLE   = 8;
   localparam logic [31:0] ID_VALUE       = 32'h4D50_4301;
   localparam logic [31:0] IDCODE_VALUE   = 32'h14D5_0001;
   localparam int          MACROS         = 67;
@@ -277,12 +276,15 @@ package mpc_model_pkg;
     static bit          w_register_zero = 1'b1;
     static logic [15:0] w_floor         = 16'd0;
 
-    // W before the last load, which a read in flight with the write can return
+    // W before the last load, which a read accepted before the load edge can return
     static bit          w_old_loaded    = 1'b0;
     static bit          w_old_zero      = 1'b1;
     static logic [15:0] w_old_floor     = 16'd0;
     static logic [15:0] w_old_top       = 16'd0;
-    static longint      w_load_settle   = 0;
+    static longint      w_load_edge     = 0;
+
+    // update_ready and durable_ready are sampled high from the edge after this one
+    static longint      ready_open_edge = -1;
 
     static function void mark_behind(logic [15:0] segment);
       int s;
@@ -311,7 +313,8 @@ package mpc_model_pkg;
       end
     endfunction
 
-    static function void load_w(logic [15:0] value);
+    // taken: the cfg_clk edge at which the B response of the load is first seen
+    static function void load_w(logic [15:0] value, longint taken);
       int ahead [$];
       foreach (waiting_on[s]) begin
         if (at_or_before(16'(s), value)) begin
@@ -325,7 +328,7 @@ package mpc_model_pkg;
       w_old_zero    = w_register_zero;
       w_old_floor   = w_floor;
       w_old_top     = design_w;
-      w_load_settle = edge_now + WMARK_SETTLE;
+      w_load_edge   = taken;
       design_w = value;
       w_floor  = value;
       w_register_zero = 1'b0;
@@ -662,8 +665,8 @@ package mpc_model_pkg;
     endfunction
 
     static function void check_w_read(logic [15:0] value, longint issued);
-      // a read issued before the load took effect may still see the old W
-      if (w_loaded && issued <= w_load_settle && old_w_read(value)) begin
+      // a read accepted before the load edge may still see the old W
+      if (w_loaded && issued < w_load_edge && old_w_read(value)) begin
         return;
       end
       if (!w_loaded) begin

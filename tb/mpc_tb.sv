@@ -413,6 +413,21 @@ module mpc_tb;
       model::fail($sformatf("update_ready %0d durable_ready %0d before WATERMARK was written", update_ready, durable_ready));
     end
 
+    // and open one cfg_clk cycle after the B response of that write
+    if (!core_low && model::ready_open_edge >= 0) begin
+      if (model::edge_now <= model::ready_open_edge && (update_ready !== 1'b0 || durable_ready !== 1'b0)) begin
+        model::fail($sformatf("update_ready %0d durable_ready %0d before edge %0d, one cfg_clk cycle after the WATERMARK response",
+                              update_ready, durable_ready, model::ready_open_edge + 1));
+      end
+      if (model::edge_now == model::ready_open_edge + 1) begin
+        if (update_ready !== 1'b1 || durable_ready !== 1'b1) begin
+          model::fail($sformatf("update_ready %0d durable_ready %0d one cfg_clk cycle after the WATERMARK response, expected 1",
+                                update_ready, durable_ready));
+        end
+        model::ready_open_edge = -1;
+      end
+    end
+
     // MBIST holds lookup_ready low until it ends
     if (model::mbist_phase == 1 && mbist_start_edge >= 0 && !core_low) begin
       if (lookup_ready === 1'b0) begin
@@ -443,6 +458,15 @@ module mpc_tb;
   // ===========================================================================
   // Helpers
   // ===========================================================================
+
+  function automatic bit page_pending(page_t page);
+    foreach (model::pending[i]) begin
+      if (model::pending[i].page == page) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
 
   task automatic wait_edges(int count);
     repeat (count) @(sampled);
@@ -752,7 +776,7 @@ module mpc_tb;
   // Test: sustained workload
   // ===========================================================================
 
-  task automatic measure(string figure, page_t lookup_pages [$], page_t update_pages [$], int span);
+  task automatic measure(string figure, page_t lookup_pages [$], page_t update_pages [$], int span, real limit);
     longint lookups_start;
     longint updates_start;
     int     fills_start;
@@ -777,6 +801,9 @@ module mpc_tb;
       if (i == 100 + span) begin
         rate = real'((u_requests.lookup_count - lookups_start) + (u_requests.update_count - updates_start)) / real'(span);
         $display("FIGURE %s %0.3f", figure, rate);
+        if (rate < limit) begin
+          model::fail($sformatf("%s %0.3f, below the specification's %0.1f", figure, rate, limit));
+        end
         if (model::fills != fills_start || model::flushes != flushes_start) begin
           model::fail($sformatf("%s: %0d fills and %0d flushes during a run of hits", figure,
                                 model::fills - fills_start, model::flushes - flushes_start));
@@ -830,10 +857,10 @@ module mpc_tb;
       else pages_high.push_back(working[i]);
       if (bank_of(working[i]) == 2) pages_two.push_back(working[i]);
     end
-    measure("requests_per_cycle", pages_low, pages_high, 2000);
+    measure("requests_per_cycle", pages_low, pages_high, 2000, 2.0);
 
     // both ports into one bank
-    measure("bank_requests_per_cycle", pages_two, pages_two, 2000);
+    measure("bank_requests_per_cycle", pages_two, pages_two, 2000, 1.0);
 
     // representative activity: every bank, notices in order, register reads
     u_durable.idle_percent = 40;
@@ -1206,7 +1233,7 @@ module mpc_tb;
     u_axil.unchecked = 1'b0;
     if (data[15:0] == new_w) begin
       if (model::design_w != new_w) begin
-        model::load_w(new_w);
+        model::load_w(new_w, model::edge_now);
       end
       u_durable.add_range(new_w + 16'd1, old_w);
     end else if (data[15:0] != old_w || model::design_w == new_w) begin
@@ -1569,29 +1596,79 @@ module mpc_tb;
     wait_watermark();
   endtask
 
+  // An update with an older segment keeps the newer stored one, so no way
+  // of set 14 may be flushed until segment W + 20 is durable.
+  task automatic case_segment_order();
+    page_t       pages [4][8];
+    logic [15:0] w;
+    longint      since;
+    model::note("segment order");
+    settle();
+    w = model::design_w;
+    for (int t = 0; t < 8; t++) begin
+      for (int b = 0; b < 4; b++) begin
+        pages[b][t] = make_page(b, 14, 2300 + t);
+        u_requests.lookup(lba_of(pages[b][t], 0));
+      end
+      settle();
+    end
+    for (int b = 0; b < 4; b++) begin
+      for (int t = 0; t < 8; t++) begin
+        u_requests.update(lba_of(pages[b][t], 3), w + 16'd20);
+      end
+    end
+    settle();
+    for (int b = 0; b < 4; b++) begin
+      for (int t = 0; t < 8; t++) begin
+        u_requests.update(lba_of(pages[b][t], 4), w + 16'd10);
+      end
+    end
+    settle();
+    u_durable.add_range(w + 16'd1, w + 16'd10);
+    wait_watermark();
+
+    since = model::edge_now;
+    for (int b = 0; b < 4; b++) begin
+      u_requests.lookup(lba_of(make_page(b, 14, 2400), 0));
+    end
+    wait_edges(400);
+    for (int b = 0; b < 4; b++) begin
+      for (int t = 0; t < 8; t++) begin
+        if (u_flush.flushes_of(pages[b][t], since) != 0) begin
+          model::fail($sformatf("segment order: page %h flushed while its segment %0d was not durable", pages[b][t], w + 16'd20));
+        end
+      end
+    end
+    u_durable.add_range(w + 16'd11, w + 16'd20);
+    settle();
+    wait_watermark();
+  endtask
+
   // R9: a one-way hit stream with a fill and a flush on that way
-  task automatic case_r9();
+  // The fill writes and the flush reads all wait for way 3, and each gets
+  // the macro within nine cycles, so the fill is answered within sixteen
+  // such waits and two pipeline passes after its last beat.
+  task automatic case_r9(int bank, int set);
     page_t  target;
-    page_t  set_five [$];
     page_t  set_six [$];
     page_t  fill_page;
     page_t  flush_page;
-    longint stream_end;
     longint since;
+    longint answered;
     logic [15:0] w;
-    model::note("R9");
+    model::note($sformatf("R9 in bank %0d", bank));
     w = model::design_w;
     for (int t = 0; t < 4; t++) begin
-      u_requests.lookup(lba_of(make_page(0, 4, 1400 + t), 0));
+      u_requests.lookup(lba_of(make_page(bank, set, 1400 + t), 0));
       settle(8);
     end
-    target = make_page(0, 4, 1403);
+    target = make_page(bank, set, 1403);
     for (int t = 0; t < 3; t++) begin
-      u_requests.lookup(lba_of(make_page(0, 5, 1410 + t), 0));
+      u_requests.lookup(lba_of(make_page(bank, set + 1, 1410 + t), 0));
       settle(8);
     end
     for (int t = 0; t < 8; t++) begin
-      set_six.push_back(make_page(0, 6, 1420 + t));
+      set_six.push_back(make_page(bank, set + 2, 1420 + t));
       u_requests.lookup(lba_of(set_six[t], 0));
       settle(8);
     end
@@ -1601,9 +1678,10 @@ module mpc_tb;
     settle();
 
     since      = model::edge_now;
-    fill_page  = make_page(0, 5, 1413);
-    flush_page = make_page(0, 6, 1430);
+    fill_page  = make_page(bank, set + 1, 1413);
+    flush_page = make_page(bank, set + 2, 1430);
     u_requests.lookup_idle = 0;
+    answered   = -1;
     for (int i = 0; i < 500; i++) begin
       if (i == 20) begin
         u_requests.lookup(lba_of(fill_page, 2));
@@ -1613,8 +1691,16 @@ module mpc_tb;
         u_requests.lookup(lba_of(target, model::range(0, 7)));
       end
       @(sampled);
+      if (answered < 0 && i > 20 && u_fill.burst_end.exists(fill_page)) begin
+        if (!page_pending(fill_page)) begin
+          answered = model::edge_now;
+        end else if (model::edge_now > u_fill.burst_end[fill_page] + 16 * 9 + 2 * HIT_LATENCY) begin
+          model::fail($sformatf("R9: lookup of page %h still waiting %0d edges after the last beat of its fill under a hit stream on way 3",
+                                fill_page, model::edge_now - u_fill.burst_end[fill_page]));
+          answered = model::edge_now;
+        end
+      end
     end
-    stream_end = model::edge_now;
     if (u_flush.flushes_of(set_six[3], since) == 0) begin
       model::fail("R9: flush of way 3 made no progress under a hit stream on that way");
     end
@@ -1631,6 +1717,7 @@ module mpc_tb;
   // S1 and R8: an update at the far end of the window right after a notice,
   // then notices at full rate in order, out of order and beyond the window
   task automatic case_s1();
+    logic [15:0] outside [3] = '{16'd8161, 16'd0, 16'hFFFB};
     page_t       pages [$];
     longint      notices_start;
     longint      edge_start;
@@ -1671,7 +1758,7 @@ module mpc_tb;
     while (u_durable.waiting() > 0) @(sampled);
     rate = real'(u_durable.accepted - notices_start) / real'(model::edge_now - edge_start);
     $display("FIGURE notices_per_cycle %0.3f", rate);
-    if (rate < 0.45) begin
+    if (rate < 0.5) begin
       model::fail($sformatf("notices in order at full rate reached %0.3f a cycle, expected one every two cycles", rate));
     end
     u_durable.add(16'd1002);
@@ -1690,15 +1777,18 @@ module mpc_tb;
     while (u_durable.waiting() > 0) @(sampled);
     settle();
     wait_watermark();
-    u_durable.add(model::design_w + 16'd8161);
-    u_durable.add(model::design_w);
-    u_durable.add(model::design_w - 16'd5);
-    settle();
-    wait_watermark();
-    verify_status();
-    clear_status();
-    verify_status();
     u_durable.shuffle = 1;
+
+    // each notice outside the window raises notice_error on its own
+    clear_status();
+    foreach (outside[i]) begin
+      u_durable.add(model::design_w + outside[i]);
+      settle();
+      wait_watermark();
+      verify_status();
+      clear_status();
+      verify_status();
+    end
   endtask
 
   // S2: a second miss in a set whose lowest invalid way is being filled
@@ -1771,9 +1861,13 @@ module mpc_tb;
     case_r2();
     case_r3();
     case_r5();
-    case_r9();
+    case_r9(0, 4);
+    case_r9(1, 17);
+    case_r9(2, 17);
+    case_r9(3, 17);
     case_completions();
     case_r7();
+    case_segment_order();
     case_s1();
     case_s2();
     case_r4();
