@@ -41,7 +41,7 @@ measured so far, the run that gave it and the commit of the sources.
 | SLVT share at each level | at most 28% | bank 7.6%, top 11.5% | bank_05, top_04 | 4737cce |
 | Scan chains | 32 to 40, within 3% | 32 chains, top segments 80 to 81 and bank segments 654 to 655 flops | bank_05, top_04 | 4737cce |
 | Coverage, lines and branches | at least 90% | bank 100% and 100%, top 100% and 99.7% | signoff coverage | 912326c |
-| Mutants caught, all / control | 85% / 70% | top 24/30 and 14/20, bank 22/30 and 19/20 | signoff mutants | 912326c |
+| Mutants caught, all / control | 85% / 70% | top 27/30 and 15/20, bank 23/30 and 19/20 (open) | signoff mutants | c6a5ae1 |
 | Murphi models | under 5 minutes each | 33 s and 215 s, no error | `make model` | 9f00182 |
 | Static IR drop | 3% (1.8% top, 0.6% bank) | not measured: needs the routed grid | | |
 | Routing, DRC, LVS, antennas | clean | not run | | |
@@ -51,6 +51,31 @@ A run name (bank_05, top_04) is a row of `runs/README.rst`. The bench
 figures come from `signoff run signoff/mpc_top.toml --only design,bench`, and
 every timing figure rests on the typical-only SRAM views, so it is an
 estimate.
+
+## Open items and known weaknesses
+
+These are open at this revision, besides the stages not yet run:
+
+- The bank misses the mutant bar (23 of 30 against 26). Its survivors are
+  arbitration and timing choices that the specification leaves open, lost
+  resets on registers that are reloaded before use, and the state of single
+  sets that the replacement checks, one request at a time, do not reach.
+- Hold in the bank after its clock tree stalled at -48.7 ps in the flow's
+  hold repair (run bank_05), and the top's clock tree is not built, so no
+  hold figure stands.
+- The bank has no typical timing view yet, so the top cannot time the paths
+  into and out of the banks in sign-off (`mpc_top:macros` in
+  `signoff/pending`). CI's early run of the top sees the banks as black boxes.
+- Reading the response merge's place accounting suggests that a replay
+  offered in one cycle may go uncounted in the next, until the bank's replay
+  pulse arrives, which could let the response queue take one entry too many.
+  No run shows it, and it has not been worked through against the
+  distributor's timing.
+- `scan_out` is not checked by the bench, because it is 0 in the RTL and a
+  chain output in the scan-inserted netlist.
+- Second review case 5 (an asynchronous reset assertion against the other
+  synchronous domain) is handled by timed resets and cannot be seen in
+  zero-delay simulation; it rests on the timing of those paths.
 
 ## Tools
 
