@@ -40,15 +40,16 @@ measured so far, the run that gave it and the commit of the sources.
 | Hold at SS and FF | 0 | open: bank -90.3 ps after its tree without the hold pass; top tree not built | bank_05 | 4737cce |
 | SLVT share at each level | at most 28% | bank 7.6%, top 11.5% | bank_05, top_04 | 4737cce |
 | Scan chains | 32 to 40, within 3% | 32 chains, top segments 80 to 81 and bank segments 654 to 655 flops | bank_05, top_04 | 4737cce |
-| Coverage, lines and branches | at least 90% | bank 100% and 100%, top 100% and 99.7% | signoff coverage | 912326c |
-| Mutants caught, all / control | 85% / 70% | top 27/30 and 15/20, bank 23/30 and 19/20 (open) | signoff mutants | c6a5ae1 |
+| Coverage, lines and branches | at least 90% | bank 100% and 100% (912326c), top 100% and 100% | signoff coverage | c6a5ae1 |
+| Mutants caught, all / control | 85% / 70% | top 27/30 and 15/20 (90%, 75%), bank 23/30 and 19/20 (open) | signoff mutants | c6a5ae1 |
 | Murphi models | under 5 minutes each | 33 s and 215 s, no error | `make model` | 9f00182 |
 | Static IR drop | 3% (1.8% top, 0.6% bank) | not measured: needs the routed grid | | |
 | Routing, DRC, LVS, antennas | clean | not run | | |
 | MBIST on the routed top netlist | passes | not run | | |
 
-A run name (bank_05, top_04) is a row of `runs/README.rst`. The bench
-figures come from `signoff run signoff/mpc_top.toml --only design,bench`, and
+A run name (bank_05, top_04) is a row of `runs/README.rst`. The bench,
+coverage and mutant figures come from `signoff run signoff/mpc_top.toml --only
+lock,design,bench,coverage,mutants` (and its bank twin), and
 every timing figure rests on the typical-only SRAM views, so it is an
 estimate.
 
@@ -93,9 +94,11 @@ The project needs these installed tools:
 ## Use
 
 The test command is `make ci`. It runs the function checks of `signoff` at
-both levels (lock, design, bench), the flow of the bank through global
-placement, the early sign-off of both levels and the floorplan check with its
-planted failure. `.ci/run` installs what CI needs and calls it.
+both levels (lock, design, bench, coverage, mutants), the flow of the bank
+through placement and its timing views, the top's synthesis, the early
+sign-off of both levels and the floorplan check with its planted failure.
+`.ci/run` installs what CI needs and calls it. A run from a clean checkout
+with an empty HOME took 41 minutes on this machine.
 
 | Target | Result |
 |---|---|
