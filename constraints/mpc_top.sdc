@@ -250,12 +250,18 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tck]
 # state element or output while scan_en is 0. The flow, where scan_en is free,
 # cuts only their setup, which the 10 ns shift clock meets, so that their
 # hold in shift is still repaired. Until the chains are stitched at
-# placement, the pins are tied low and no path reaches them.
+# placement, the pins are tied low and no path reaches them. Where the banks
+# are hardened blocks their scan_in pins are endpoints. In flat timing they
+# are a module's pins, which end no path, so the paths are cut through them.
 set bank_scan_inputs [get_pins -quiet u_bank*/scan_in*]
+set bank_scan_cut -to
+if {[llength $bank_scan_inputs] > 0 && [get_property [lindex $bank_scan_inputs 0] is_hierarchical]} {
+  set bank_scan_cut -through
+}
 if {[llength [get_cells -quiet scan_lockup_*]] > 0} {
   if {$mode in {func capture mbist}} {
-    set_false_path -to $bank_scan_inputs
+    set_false_path $bank_scan_cut $bank_scan_inputs
   } elseif {$mode eq "flow"} {
-    set_false_path -setup -to $bank_scan_inputs
+    set_false_path -setup $bank_scan_cut $bank_scan_inputs
   }
 }
