@@ -22,13 +22,30 @@ TOP_RESULTS  = $(WORK_HOME)/results/asap7/mpc_top/base
 
 .PHONY: all bank-synth bank-floorplan bank-global-place bank-place bank-cts bank-route \
         bank-eco bank-final bank-views bank-timing bank-image top-synth top-floorplan top-place \
-        top-cts top-route top-final top-timing top-image handoff handoff-files signoff signoff-bank \
+        top-cts top-route top-final top-eco top-timing top-image handoff handoff-files signoff signoff-bank \
         signoff-top checks check-floorplan check-chains check-clock-tree \
         check-cells check-mbist-map check-scan-in checks-planted flat-timing bump-sources \
         ir-drop ir-bank ir-top ir-liberty gate-sim model ci ci-bank-function ci-top-function ci-layout \
         ci-floorplan clean
 
 all: top-final
+
+# -----------------------------------------------------------------------------
+# ECO stage
+# -----------------------------------------------------------------------------
+# The last violations are repaired on the routed level by a script
+# (flow/scripts/eco.tcl). It reads the finished level as 6_eco_in with its
+# extracted parasitics and writes 6_1_fill.odb, from which the flow's final
+# report and GDS steps make 6_final again. A stamp keeps it from running
+# twice on one routing; a new routing runs it again.
+define eco_stage
+	if [ ! -f $(2)/6_eco.done ] || [ $(2)/5_route.odb -nt $(2)/6_eco.done ]; then \
+	  rm -f $(2)/6_eco.done && \
+	  cp $(2)/6_final.odb $(2)/6_eco_in.odb && cp $(2)/6_final.spef $(2)/6_eco_in.spef && \
+	  $(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco && \
+	  $(1) do-6_report do-gds && touch $(2)/6_eco.done; \
+	fi
+endef
 
 # -----------------------------------------------------------------------------
 # Bank partition
@@ -53,13 +70,9 @@ bank-route:
 
 bank-final:
 	$(BANK) finish
+	$(call eco_stage,$(BANK),$(BANK_RESULTS))
 
-# Trial of a scripted ECO on the routed bank (flow/scripts/eco.tcl). It
-# writes 5_4_eco.odb beside the router's result and is not part of
-# bank-final, since it has not yet given a routed database
-# (runs/bank_12_eco_trials.rst).
-bank-eco: bank-route
-	$(BANK) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+bank-eco: bank-final
 
 bank-timing:
 	$(BANK) run RUN_SCRIPT=$(CURDIR)/flow/scripts/placed_timing.tcl RUN_LOG_NAME_STEM=placed_timing
@@ -112,6 +125,9 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
 
 top-final: top-route
 	$(TOP) finish
+	$(call eco_stage,$(TOP),$(TOP_RESULTS))
+
+top-eco: top-final
 
 top-timing:
 	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/placed_timing.tcl RUN_LOG_NAME_STEM=placed_timing

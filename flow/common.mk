@@ -109,3 +109,9 @@ export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/set_rc.tcl
 # -----------------------------------------------------------------------------
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_global_route.tcl
 export FASTROUTE_TCL        = $(FLOW_SCRIPTS)/fastroute.tcl
+
+# -----------------------------------------------------------------------------
+# ECO on the routed level
+# -----------------------------------------------------------------------------
+# Buffer that takes the pins over the slew limit off a net (eco.tcl)
+export ECO_SPLIT_BUFFER = BUFx4f_ASAP7_75t_R

@@ -1,38 +1,63 @@
 # =============================================================================
-# eco.tcl: timing and slew repair on the routed database
+# eco.tcl: slew, setup and hold repair on the routed database
 # =============================================================================
 
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+# The ECO reads the finished level (6_eco_in.odb and its extracted
+# parasitics, copied from 6_final by make), repairs it, routes the changed
+# nets and writes 6_1_fill.odb, from which the flow's final report and GDS
+# steps make 6_final again. It follows the incremental round of the flow's
+# own repair after global routing: the routed wires stay, the parasitics are
+# read from the final report's SPEF rather than extracted here (an
+# extraction on a routed database can change its wires), no buffer is
+# removed (the incremental global router cannot merge the nets of a removed
+# buffer whose routes it has not built, GRT-0703), and only the nets whose
+# pins changed or moved lose their wires.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_eco_in.odb
 set block [ord::get_db_block]
-set scan_controls [get_ports [list $::env(SCAN_ENABLE_PORT) $::env(TEST_MODE_PORT)]]
-
-proc report_slack {label} {
-  set_case_analysis 0 $::scan_controls
-  set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
-  unset_case_analysis $::scan_controls
-  set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
-  utl::info FLW 960 [format "%s: setup %.1f ps in func, hold %.1f ps with the scan controls free." \
-    $label $setup $hold]
-}
 
 # -----------------------------------------------------------------------------
-# Parasitics and constraints
+# Constraints and parasitics
 # -----------------------------------------------------------------------------
-# The routed wires are extracted as in the final report. The constraints are
-# read again after that, so that the port delays count from the register
-# that is now at the mean clock arrival, as in sign-off.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(OBJECTS_DIR)/5_4_eco.spef
-read_spef $::env(OBJECTS_DIR)/5_4_eco.spef
+# The flow mode leaves the scan controls free, so that hold repair sees the
+# shift paths. The port delays count from the mean clock arrival, as in the
+# tree step and in sign-off.
 set ::clock_tree_built 1
 read_sdc $::env(MPC_SDC_FILE)
 set_propagated_clock [all_clocks]
+source $::env(LAYER_PARASITICS_FILE)
+read_spef $::env(RESULTS_DIR)/6_eco_in.spef
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# scan_en and test_mode are static in every sign-off mode, held by case
+# analysis there. Here they stay free, so that both the functional and the
+# shift paths are timed for hold. Held at 1 instead, scan_en would hold the
+# clock gates' test enable, and OpenSTA passes no clock edge through such a
+# gate, so the gated registers' shift paths would go untimed (bank_14: no
+# path to fill_req_page[9] here, -44.0 ps of hold in sign-off's shift mode
+# at FF). Their own paths, timed as data at the core period, are cut, since
+# a hold buffer on a scan mux's input would otherwise have to meet their
+# setup (bank_14: -846.5 ps from scan_en to u_data3.mbist_fail).
+set scan_controls [get_ports [list $::env(SCAN_ENABLE_PORT) $::env(TEST_MODE_PORT)]]
+set_false_path -from $scan_controls
+
+# Setup and hold in func, and hold with the scan controls free
+proc report_slack {label} {
+  set_case_analysis 0 $::scan_controls
+  set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+  set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+  unset_case_analysis $::scan_controls
+  set scan_hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+  utl::info FLW 960 [format "%s: setup %.1f ps and hold %.1f ps in func, hold %.1f ps with the scan controls free, %d slew violations." \
+    $label $setup $hold $scan_hold [sta::max_slew_violation_count]]
+}
 report_slack "Routed"
 
 # -----------------------------------------------------------------------------
-# Snapshot for the incremental routing
+# Snapshot of every net's pins
 # -----------------------------------------------------------------------------
 proc net_shape {net} {
   set shape {}
@@ -45,8 +70,10 @@ proc net_shape {net} {
 
 remove_fillers
 set masters [dict create]
+set locations [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set locations [$inst getName] [$inst getLocation]
 }
 set shapes [dict create]
 foreach net [$block getNets] {
@@ -56,54 +83,140 @@ foreach net [$block getNets] {
 }
 
 # -----------------------------------------------------------------------------
-# Hold buffers on failing setup paths
+# Slew repair by sizing
 # -----------------------------------------------------------------------------
-# The repair after global routing left chains of hold buffers on some input
-# paths that sign-off finds over 100 ps clear of hold at FF and short of
-# setup at SS (bank_12: req_entry[46] to r1_entry[46], nine buffers, setup
-# -99.8 ps, hold +106.4 ps). The hold buffers on every failing setup path go,
-# and the hold repair below puts back what hold needs, without breaking
-# setup.
-set_case_analysis 0 $scan_controls
-set removed {}
-foreach path_end [sta::find_timing_paths -path_delay max -group_path_count 100000 \
-                    -endpoint_path_count 1 -slack_max 0.0] {
-  foreach point [get_property $path_end points] {
-    set pin [get_property $point pin]
-    if {[get_property $pin direction] ne "output"} {
-      continue
-    }
-    set inst [get_cells -of_objects $pin]
-    set name [get_full_name $inst]
-    if {[string match hold* $name] && [string match BUF* [get_property $inst ref_name]] \
-          && [lsearch -exact $removed $name] < 0} {
-      lappend removed $name
+# repair_design cannot serve here: on the routed database it either takes
+# wire-load estimates in place of the extracted nets (bank_14: 1 slew
+# violation found of 15) or, with the routed parasitics, stops on a net
+# whose routes it cannot rebuild (RSZ-0074). The driver of each net with a
+# pin over its slew limit is therefore sized up, one drive step a round,
+# within its threshold voltage and outside the cells that the flow does not
+# use, and the extracted timing is read again after each round.
+proc slew_violators {} {
+  with_output_to_variable report {
+    report_check_types -max_slew -violators -no_line_splits
+  }
+  set pins {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      lappend pins $name
     }
   }
+  return [lsort -unique $pins]
 }
-unset_case_analysis $scan_controls
-foreach name $removed {
-  remove_buffers [get_cells $name]
+
+proc dont_use {name} {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
 }
-utl::info FLW 961 "Removed [llength $removed] hold buffers from failing setup paths."
-report_slack "Hold buffers removed"
+
+set eco_splits 0
+proc repair_slew_by_sizing {} {
+  for {set round 1} {$round <= 6} {incr round} {
+    set resized 0
+    set drivers {}
+    foreach name [slew_violators] {
+      set pin [get_pins -quiet $name]
+      if {[llength $pin] == 0} {
+        continue
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        lappend drivers [get_full_name [get_cells -of_objects $driver]]
+      }
+    }
+    foreach inst_name [lsort -unique $drivers] {
+      set inst [get_cells $inst_name]
+      set cell [get_property $inst ref_name]
+      regexp {_([A-Z]+)$} $cell -> flavor
+      set lib_cell [lindex [get_lib_cells */$cell] 0]
+      set area [get_property $lib_cell area]
+      set best {}
+      set best_area 0
+      if {![regexp {^(.*)x[0-9p]+(f?)_ASAP7_75t_[A-Z]+$} $cell -> base]} {
+        continue
+      }
+      foreach equiv [get_lib_cells -quiet */${base}x*_ASAP7_75t_$flavor] {
+        set candidate [get_name $equiv]
+        if {[dont_use $candidate] || ![sta::equiv_cells $lib_cell $equiv]} {
+          continue
+        }
+        set candidate_area [get_property $equiv area]
+        if {$candidate_area > $area && ($best eq {} || $candidate_area < $best_area)} {
+          set best $candidate
+          set best_area $candidate_area
+        }
+      }
+      if {$best ne {}} {
+        replace_cell $inst_name $best
+        incr resized
+      }
+    }
+    utl::info FLW 963 "Slew round $round: [llength [lsort -unique $drivers]] drivers, $resized sized up."
+    if {$resized == 0} {
+      break
+    }
+  }
+
+  # Where the largest driver is not enough, the net's wire is the cause
+  # (bank_14: net7105, 42 loads over 30 um, 15 pins at up to 343.9 ps): a
+  # buffer at their centre takes the pins over the limit off the net. Clock
+  # nets are left to the tree's own buffers.
+  set loads [dict create]
+  foreach name [slew_violators] {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 0 || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+      continue
+    }
+    dict lappend loads [get_full_name $net] $pin
+  }
+  set buffer_cell [lindex [get_lib_cells */$::env(ECO_SPLIT_BUFFER)] 0]
+  dict for {net pins} $loads {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      set inst [$::block findInst [get_full_name [get_cells -of_objects $pin]]]
+      set box [$inst getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set dbu [$::block getDbUnitsPerMicron]
+    set x [expr {$x / [llength $pins] / $dbu}]
+    set y [expr {$y / [llength $pins] / $dbu}]
+    set index [incr ::eco_splits]
+    insert_buffer -buffer_cell $buffer_cell -net [get_nets $net] -load_pins $pins -location [list $x $y] \
+      -buffer_name eco_slew_$index -net_name eco_slew_net_$index
+    utl::info FLW 964 [format "Net %s: a buffer at (%.1f, %.1f) um drives %d pins over the slew limit." \
+      $net $x $y [llength $pins]]
+  }
+}
 
 # -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
-# Slew and capacitance first, then setup in the func mode, then hold with the
-# scan controls free, so that the shift paths are repaired too.
-repair_design_helper
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+# Slew first, then setup and hold in func, then hold with the scan
+# controls free, which adds the shift paths.
+repair_slew_by_sizing
 set_case_analysis 0 $scan_controls
-repair_timing_helper -setup
+repair_timing_helper -setup -skip_buffer_removal
+repair_timing_helper -hold -skip_buffer_removal
 unset_case_analysis $scan_controls
-repair_timing_helper -hold
+report_slack "Repaired in func"
+repair_timing_helper -hold -skip_buffer_removal
+repair_slew_by_sizing
 report_slack "Repaired"
 
-# -----------------------------------------------------------------------------
-# Placement of new and resized cells
-# -----------------------------------------------------------------------------
-# Every other cell is locked, so that only the changed cells move.
+# Only new and resized cells move: every unchanged cell is locked.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -120,36 +233,93 @@ foreach inst $locked {
 check_placement -verbose
 
 # -----------------------------------------------------------------------------
-# Routing
+# Routing of the changed nets
 # -----------------------------------------------------------------------------
-# The bank is routed again from a new global route. With only the changed
-# nets unrouted, the incremental global router stopped with GRT-0703 once
-# buffers went, and the detailed router, given guides for the changed nets
-# alone, reported over a million violations among the kept wires in its
-# first pass and then crashed (bank_12).
-set changed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  if {![dict exists $shapes [$net getName]] || [dict get $shapes [$net getName]] ne [net_shape $net]} {
-    incr changed
-  }
+# The nets whose pins changed or moved lose their wires. So do the signal
+# nets of every unchanged cell that abuts a new, resized or moved cell in
+# its row: the router cannot reach such a cell's pin once its neighbour has
+# taken the access point that the old wire used, and it then stops with
+# DRT-1231 on a net that was not touched (top_13: queue[353]/SE, 25 minutes
+# into the ECO).
+proc destroy_wire {net} {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 962 "$changed nets changed, every net routed again."
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
 
-source $::env(FASTROUTE_TCL)
-global_route -allow_congestion -verbose
+set changed_insts {}
+set rows [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set box [$inst getBBox]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName] \
+        || [dict get $locations $name] ne [$inst getLocation]} {
+    lappend changed_insts $inst
+  } else {
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+}
+set reach [expr {int(0.5 * [$block getDbUnitsPerMicron])}]
+set neighbours [dict create]
+foreach inst $changed_insts {
+  set box [$inst getBBox]
+  if {![dict exists $rows [$box yMin]]} {
+    continue
+  }
+  foreach entry [dict get $rows [$box yMin]] {
+    lassign $entry x0 x1 other
+    if {$x1 >= [$box xMin] - $reach && $x0 <= [$box xMax] + $reach} {
+      dict set neighbours [$other getName] $other
+    }
+  }
+}
+
+set changed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $shapes $name] || [dict get $shapes $name] ne [net_shape $net]} {
+    incr changed
+    destroy_wire $net
+  }
+}
+set freed 0
+dict for {name inst} $neighbours {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+      destroy_wire $net
+      incr freed
+    }
+  }
+}
+utl::info FLW 962 "$changed nets changed, [llength $changed_insts] cells new, resized or moved; $changed nets and $freed nets of [dict size $neighbours] abutting cells lose their wires."
+global_route -end_incremental
+
 set route_args {}
 append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args OR_K -or_k 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt {*}$route_args -verbose 1
+
+# Should the router still stop on a pin without an access point, that pin's
+# net loses its wires and the router runs again, up to three times.
+for {set try 1} {1} {incr try} {
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt {*}$route_args -verbose 1} message]} {
+    break
+  }
+  if {$try >= 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+    error "eco.tcl: detailed routing failed on try $try: $message"
+  }
+  set pin_name [string map {\\ {}} $pin_name]
+  set slash [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+  set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+  utl::warn FLW 965 "Try $try: no access point at $pin_name, net [$net getName] loses its wires."
+  destroy_wire $net
+}
 
 # -----------------------------------------------------------------------------
 # Fill and result
@@ -160,4 +330,4 @@ check_placement -verbose
 if {![design_is_routed]} {
   error "eco.tcl: the design has unrouted nets."
 }
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
