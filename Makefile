@@ -34,16 +34,28 @@ all: top-final
 # ECO stage
 # -----------------------------------------------------------------------------
 # The last violations are repaired on the routed level by a script
-# (flow/scripts/eco.tcl). It reads the finished level as 6_eco_in with its
+# (flow/scripts/eco.tcl), in one round for each setup margin in the level's
+# ECO_SETUP_MARGINS. A round reads the finished level as 6_eco_in with its
 # extracted parasitics and writes 6_1_fill.odb, from which the flow's final
-# report and GDS steps make 6_final again. A stamp keeps it from running
-# twice on one routing; a new routing runs it again.
+# report makes 6_final again; the GDS follows the last round. A stamp keeps
+# the stage from running twice on one routing; a new routing runs it again.
+# The bank's second round repairs setup from the extracted wires of the
+# first, with a margin for what its own rerouting changes (bank_17: the
+# first round's estimate read 0.0 ps, sign-off -28.0 ps after rerouting).
+BANK_ECO_SETUP_MARGINS = 0 30
+TOP_ECO_SETUP_MARGINS  = 0
+
 define eco_stage
 	if [ ! -f $(2)/6_eco.done ] || [ $(2)/5_route.odb -nt $(2)/6_eco.done ]; then \
-	  rm -f $(2)/6_eco.done && \
-	  cp $(2)/6_final.odb $(2)/6_eco_in.odb && cp $(2)/6_final.spef $(2)/6_eco_in.spef && \
-	  $(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco && \
-	  $(1) do-6_report do-gds && touch $(2)/6_eco.done; \
+	  rm -f $(2)/6_eco.done; round=0; \
+	  for margin in $(3); do \
+	    round=$$((round + 1)); \
+	    cp $(2)/6_final.odb $(2)/6_eco_in.odb && cp $(2)/6_final.spef $(2)/6_eco_in.spef && \
+	    $(1) run ECO_SETUP_MARGIN=$$margin RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl \
+	      RUN_LOG_NAME_STEM=6_eco_$$round && \
+	    $(1) do-6_report || exit 1; \
+	  done; \
+	  $(1) do-gds && touch $(2)/6_eco.done; \
 	fi
 endef
 
@@ -70,7 +82,7 @@ bank-route:
 
 bank-final:
 	$(BANK) finish
-	$(call eco_stage,$(BANK),$(BANK_RESULTS))
+	$(call eco_stage,$(BANK),$(BANK_RESULTS),$(BANK_ECO_SETUP_MARGINS))
 
 bank-eco: bank-final
 
@@ -125,7 +137,7 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
 
 top-final: top-route
 	$(TOP) finish
-	$(call eco_stage,$(TOP),$(TOP_RESULTS))
+	$(call eco_stage,$(TOP),$(TOP_RESULTS),$(TOP_ECO_SETUP_MARGINS))
 
 top-eco: top-final
 

@@ -94,6 +94,9 @@ export MAX_ROUTING_LAYER = M7
 # the slew misses from 243 to 71 pins (top_10).
 export DETAILED_ROUTE_END_ITERATION ?= 20
 
+# The ECO stage's incremental global routing names M8 in the same way.
+export ECO_GRT_TOP_LAYER = M8
+
 # -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------

@@ -202,10 +202,24 @@ proc repair_slew_by_sizing {} {
 # -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
+# ECO_GRT_TOP_LAYER names a layer above the routing layers as the global
+# router's top layer, with no capacity, where the level's own global
+# routing step does so (the top: FastRoute takes the banks' M6 obstruction
+# as a block of M7 too while M7 is its top layer, and the first top ECO's
+# rerouted nets around the banks reached 1.03 ns of slew).
 source $::env(FASTROUTE_TCL)
+if {[env_var_exists_and_non_empty ECO_GRT_TOP_LAYER]} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(ECO_GRT_TOP_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(ECO_GRT_TOP_LAYER)
+  set_global_routing_layer_adjustment $::env(ECO_GRT_TOP_LAYER) 1.0
+}
 global_route -start_incremental
 # Slew first, then setup and hold in func, then hold with the scan
-# controls free, which adds the shift paths.
+# controls free, which adds the shift paths. ECO_SETUP_MARGIN is the
+# round's setup margin (see the Makefile).
+if {[env_var_exists_and_non_empty ECO_SETUP_MARGIN]} {
+  set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
+}
 repair_slew_by_sizing
 set_case_analysis 0 $scan_controls
 repair_timing_helper -setup -skip_buffer_removal
@@ -298,6 +312,10 @@ dict for {name inst} $neighbours {
 }
 utl::info FLW 962 "$changed nets changed, [llength $changed_insts] cells new, resized or moved; $changed nets and $freed nets of [dict size $neighbours] abutting cells lose their wires."
 global_route -end_incremental
+if {[env_var_exists_and_non_empty ECO_GRT_TOP_LAYER]} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
 
 set route_args {}
 append_env_var route_args OR_SEED -or_seed 1
