@@ -41,6 +41,8 @@ bank_13  gated, FE 2        211.68 x 105.84  4_1 stopped  -         -         -9
 bank_14  13:35, FE 2        211.68 x 105.84  6 routed     -99.8     -1,069    -44.0     0         0        5,130       54.3%  37,113
 bank_15  13:35, FE 2        211.68 x 105.84  5_1 stopped  -108.0    -         -67.7     3         -        -           -      -
 bank_16  13:35, FE 2        211.68 x 105.84  5_1 grt      -83.2     -684      15.5      0         -        -           -      -
+bank_17  13:35, FE 2        211.68 x 105.84  6 ECO 1      -28.0     -61       7.4       -         0        5,147       54.4%  -
+bank_18  13:35, FE 2        211.68 x 105.84  6 ECO 2      18.5      0         7.0       -         0        5,149       54.4%  37,354
 top_01   07:32, early bank  420.68 x 266.34  3_3 stopped  -         -         -         35.8%     -        -           -      -
 top_02   08:48, bank_02     474.68 x 293.34  3_5 stopped  -4,450    -         -         -         -        -           -      -
 top_03   09:27, bank_02     474.68 x 293.34  3_5 placed   15.5      0         3.8       38.4%     0        3,038       -      20,620
@@ -54,6 +56,7 @@ top_10   08:48, bank_09     443.36 x 277.68  6 routed     -108.5    -2,611    -1
 top_11   08:48, bank_12     443.36 x 277.68  6 routed     -104.4    -4,239    -41.7     103       35       -           -      25,351
 top_12   08:48, bank_12     443.36 x 277.68  6 routed     -         -         -         -         10       -           -      -
 top_13   08:48, bank_14     443.36 x 277.68  6 routed     -16.1     -32       -97.1     -         10       3,223       -      24,511
+top_14   08:48, bank_17     443.36 x 277.68  6 ECO 1      -115.0    -9,147    -31.3     -         14       -           -      25,774
 =======  =================  ===============  ===========  ========  ========  ========  ========  =======  ==========  =====  ======
 
 FE is FILL_ENGINES, and the RTL column gives the time of the newest source
@@ -83,7 +86,12 @@ count stands. bank_14 and top_13 come from the second clean rebuild by
 func -67.0 ps). bank_15 and bank_16 are trials on bank_14's placement: bank_15
 is read after the tree step with placement parasitics, since its global
 routing stopped on overflow, and bank_16 after global routing with the
-flow's parasitics.
+flow's parasitics. bank_17, bank_18 and top_14 are rounds of the ECO stage
+on the routed database (``6 ECO``), read by sign-off: bank_17 on bank_14,
+bank_18 on bank_17 with a 30 ps setup margin, top_14 on top_13 with
+bank_17's views and signed off with bank_18's. Their DRC column is the
+router's count after the ECO's rerouting, and their TNS the sum of the
+setup misses that sign-off reports at SS.
 
 2 Records
 ---------
@@ -133,6 +141,9 @@ Record                                  Decision
                                         input delay tried; neither kept
 ``clean_02_make_signoff.rst``           Both levels rebuilt from a clean checkout and judged
                                         by sign-off and the own checks (bank_14, top_13)
+``bank_17_eco_stage.rst``               ECO stage on the routed levels inside bank-final and
+                                        top-final: two bank rounds, one top round; bank
+                                        signs off (bank_17, bank_18, top_14)
 ======================================  =====================================================
 
 3 Pictures
@@ -141,8 +152,8 @@ Record                                  Decision
 ``mpc_bank_placed.png`` shows the placed bank of bank_05 and
 ``mpc_top_placed.png`` the placed top of top_04, each with the cell density
 as a heat map over the macros and the pins. ``mpc_bank_routed.png`` and
-``mpc_top_routed.png`` show the routed bank of bank_14 and the routed top of
-top_13 in the same way (``make bank-image``, ``make top-image``).
+``mpc_top_routed.png`` show the routed bank of bank_18 and the routed top of
+top_14 in the same way (``make bank-image``, ``make top-image``).
 
 4 Sign-off figures
 ------------------

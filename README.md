@@ -9,19 +9,27 @@ design is built in ASAP7 at 900 MHz as four identical hardened bank partitions
 (`mpc_bank`, 16 SRAM macros each) under a top (`mpc_top`, three SRAM macros),
 with scan, March C- MBIST of all 67 macros and an IEEE 1149.1 TAP.
 
-![Routed top level, run top_13](runs/mpc_top_routed.png)
+![Routed top level, run top_14](runs/mpc_top_routed.png)
 
-The design is **not signed off**. Both levels were rebuilt from a clean
-checkout by `make signoff` (record `runs/clean_02_make_signoff.rst`, runs
-bank_14 and top_13). The bank signs off in every check but timing and slew
-(SIGNOFF OPEN): it misses setup by 99.8 ps on its input paths and hold by
-44.0 ps in shift. The top misses setup by 16.1 ps (104.4 ps in top_11), hold
-by 67.0 ps in func and 97.1 ps in shift at FF, the port registers' skew,
-100 pins over the slew limit and its IR share, and its router leaves 10 violations and
-one short at u_bank0's east edge. Every miss stands in `signoff/pending`
-with its figure and cause. `FILL_ENGINES` is 2, the lowest value allowed,
-and the design is above its cell estimate (see the table). Release 1.0 is
-not cut.
+The design is **not signed off**, and release 1.0 is not cut. The bank
+partition signs off: its sign-off run on bank_18 passes every check
+(SIGNOFF PASS with the pending rows that nothing fails under removed, see
+below). The top does not: it misses setup by 115.0 ps on input paths, hold
+and removal on its reset paths in the test modes, the port registers' skew,
+12 pins of slew and its IR share, and its router leaves 14 violations and 3
+shorts at u_bank0's east edge. Every miss stands in `signoff/pending` with
+its figure and cause.
+
+bank_18 and top_14 come from the ECO stage that now runs inside
+`bank-final` and `top-final` (`runs/bank_17_eco_stage.rst`): two rounds on
+the bank (bank_17, bank_18) and one on the top, each run by hand on copies
+of the clean rebuild's databases (clean_02: bank_14, top_13), with the
+committed script and settings of its commit. A whole `make signoff` from a
+clean checkout with the stage has not yet been run. The top's round ran a
+version of the script that estimated its own hold buffers without wires;
+the committed script splits nets only after its timing repair, which fixes
+that, and has not yet run on the top. `FILL_ENGINES` is 2, the lowest value
+allowed, and the design is above its cell estimate (see the table).
 
 **RTL freeze** is declared at commit 8a5754a, the last change to `rtl/`.
 Later RTL changes need a reason from a report, a review or a failing test.
@@ -42,21 +50,21 @@ sources. Runs named bank_NN and top_NN are rows of `runs/README.rst`;
 | MBIST on the routed netlists | passes within 50,000 cycles | 20,493 cycles, no fail bit among 67 macros through the TAP and AXI4-Lite; a fault planted in u_bank2.u_data3 shows fail bit 35 alone through both | met | `make gate-sim` on bank_14, top_13 | aed1ce4 |
 | Coverage, lines and branches | at least 90% | bank 100% and 100%, top 100% and 100% | met | signoff on bank_14, top_13 | aed1ce4 |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | bank 30/30 and 20/20, top 27/30 and 15/20 | met | signoff on bank_14, top_13 | aed1ce4 |
-| Bank outline and utilization | 1:2 at 53%, at most 22,405 um2 | 211.68 x 105.84 um (22,404 um2), 54.3% routed | met (band 53 +- 3) | bank_14, `make check-cells` | aed1ce4 |
-| Top die | 2x2 array, 12 um channels, 50 um strip, at most 123,113 um2 | 443.36 x 277.68 um (123,112 um2) | met | top_13 | aed1ce4 |
-| Bank cells, FILL_ENGINES = 2 | about 25,000 | 23,433 synthesized, 37,113 routed (own census, without fill and taps), 6,879 of them hold buffers at global routing | over the estimate | bank_14 | aed1ce4 |
-| Top cells, banks as macros | about 11,000 | 15,913 synthesized, 24,511 routed | over the estimate | top_13 | aed1ce4 |
-| Setup at SS, every mode | 0 ps | bank -99.8 ps (48 endpoints, on the input registers); top -16.1 ps (3 endpoints, into u_bank3's request pins); flat -239.4 ps, on bank scan inputs that the top's exception misses in flat timing (inside the banks -57.2 ps, inside the top -15.3 ps) | open | signoff on bank_14, top_13; `make flat-timing` | aed1ce4 |
-| Hold at SS and FF, every mode | 0 ps | bank -44.0 ps in shift at FF (4 endpoints); top -67.0 ps in func at FF (163 endpoints, from scan_in into the top's scan flops), -97.1 ps in shift at FF, removal -44.7 ps in shift on rst_n; flat -97.1 ps in shift at FF | open | signoff on bank_14, top_13; `make flat-timing` | aed1ce4 |
-| Clock trees (own check), SS and FF | skew 111 ps, insertion 555 ps, banks and SRAM pins within 55.5 ps of the mean | bank skew 93.4 / 79.0 ps, insertion 370.7 ps, 2 SRAM pins 3.5 ps outside at SS; top bank registers within (-44.2 to +0.5 ps), SRAM pins within, skew 191.0 / 160.3 ps, insertion 691.8 / 491.2 ps | open | `make check-clock-tree` on bank_14, top_13 | aed1ce4 |
-| SLVT share at each level | at most 28% | bank 5.8%, top 10.4% | met | `make check-cells` on bank_14, top_13 | aed1ce4 |
-| Scan chains | 32 to 40, within 3% | 32 chains of 734 to 736 flops, 8 bank segments of 654 to 655 | met | `make check-chains` on bank_14, top_13 | aed1ce4 |
-| Lockup latches at every crossing | all | 40: core to bank 24, core to cfg_clk 8, cfg_clk to bank 8 | met | `make check-chains` on top_13 | aed1ce4 |
+| Bank outline and utilization | 1:2 at 53%, at most 22,405 um2 | 211.68 x 105.84 um (22,404 um2), 54.4% routed | met (band 53 +- 3) | bank_18, `make check-cells` | d9e7265 |
+| Top die | 2x2 array, 12 um channels, 50 um strip, at most 123,113 um2 | 443.36 x 277.68 um (123,112 um2) | met | top_14 | f10d440 |
+| Bank cells, FILL_ENGINES = 2 | about 25,000 | 23,433 synthesized, 37,354 routed (own census, without fill and taps), 6,879 of them hold buffers at global routing and 120 from the ECO | over the estimate | bank_18 | d9e7265 |
+| Top cells, banks as macros | about 11,000 | 15,913 synthesized, 25,774 routed, 678 of them hold buffers from the ECO | over the estimate | top_14 | f10d440 |
+| Setup at SS, every mode | 0 ps | bank +18.5 ps; top -115.0 ps (273 endpoints, on input paths where the top's ECO put hold buffers; -16.1 ps in top_13); flat -127.6 ps inside the top, -117.6 ps into the banks, +30.2 ps inside the banks | bank met, top open | signoff on bank_18, top_14; `make flat-timing` | d9e7265 |
+| Hold at SS and FF, every mode | 0 ps | bank +7.0 ps; top -1.0 ps in func at FF (5 endpoints; -67.0 ps in top_13), -31.3 ps and removal -44.6 ps in shift and capture on rst_n into its synchronizers (-97.1 ps in shift in top_13); flat -40.0 ps in capture at SS | bank met, top open | signoff on bank_18, top_14; `make flat-timing` | d9e7265 |
+| Clock trees (own check), SS and FF | skew 111 ps, insertion 555 ps, banks and SRAM pins within 55.5 ps of the mean | bank skew 93.4 / 79.2 ps, insertion 370.8 ps, 2 SRAM pins 2.8 ps outside at SS; top bank registers within (-43.5 to -0.4 ps), SRAM pins within, skew 193.7 / 162.5 ps, insertion 694.1 / 493.0 ps | open | `make check-clock-tree` on bank_18, top_14 | d9e7265 |
+| SLVT share at each level | at most 28% | bank 6.1%, top 9.9% | met | `make check-cells` on bank_18, top_14 | d9e7265 |
+| Scan chains | 32 to 40, within 3% | 32 chains of 734 to 736 flops, 8 bank segments of 654 to 655 | met | `make check-chains` on bank_18, top_14 | d9e7265 |
+| Lockup latches at every crossing | all | 40: core to bank 24, core to cfg_clk 8, cfg_clk to bank 8 | met | `make check-chains` on top_14 | d9e7265 |
 | Scan shift through every chain, routed | passes | bank 8 of 8 (783 shift cycles), top 32 of 32 (864 shift cycles), zero delay, Icarus | met | `make gate-sim` on bank_14, top_13 | aed1ce4 |
 | No control output unknown after reset | none | 15 of 15 known, Icarus, routed netlists | met | `make gate-sim` on bank_14, top_13 | aed1ce4 |
-| Static IR drop, bank | 0.6% at the higher power | signoff passes at 67.5 mW; own 0.546% (VDD) and 0.574% (VSS) at 31.5 mW | met | signoff and `make ir-bank` on bank_14 | aed1ce4 |
-| Static IR drop, top | 1.8% at the higher power | signoff 4.83% (VDD) and 5.08% (VSS) with banks at 67.5 mW; own 2.257% and 2.371% at 140.6 mW | open | signoff and `make ir-top` on top_13 | aed1ce4 |
-| Routing, DRC, LVS | clean | bank clean (router converged in six passes); top: 10 router markers on M6 at u_bank0's east edge and 1 short there | open at the top | signoff on bank_14, top_13 | aed1ce4 |
+| Static IR drop, bank | 0.6% at the higher power | signoff passes at 67.5 mW; own 0.547% (VDD) and 0.574% (VSS) at 31.5 mW | met | signoff and `make ir-bank` on bank_18 | d9e7265 |
+| Static IR drop, top | 1.8% at the higher power | signoff 4.83% (VDD) and 5.08% (VSS) with banks at 67.5 mW (top_13; top_14's run left the banks' power out); own 2.257% and 2.371% at 140.7 mW (top_14) | open | signoff on top_13, `make ir-top` on top_14 | d9e7265 |
+| Routing, DRC, LVS | clean | bank clean (the ECO's rerouting converged in both rounds); top: 14 router markers at u_bank0's east edge and 3 shorts there | open at the top | signoff on bank_18, top_14 | d9e7265 |
 | Murphi models | under 5 minutes each | 33 s and 215 s, no error | met | `make model` | 9f00182 |
 
 Every timing and power figure rests on the typical-only SRAM views, so it is
@@ -66,40 +74,48 @@ an estimate.
 
 These are open at this revision. Each has its row in `signoff/pending`.
 
-- Bank timing (bank_14, as bank_12): the request registers hang on the
-  latest branch of the bank's tree, and the hold buffers that their 0 ps
-  minimum input delay needs at FF cost their setup at SS (-99.8 ps, 48
-  endpoints). Three attempts missed it: an ECO on the routed bank, the
-  input registers clocked earlier (bank_15) and a 50 ps minimum input
-  delay (bank_16), see `runs/bank_15_input_path_trials.rst`. The skew
-  between the late launching registers and the early first registers, and
-  the hold buffers that shift needs on the same pins, are the causes left.
-  About 6,900 of the bank's 37,113 cells are hold buffers. 15 pins are over
-  the slew limit.
-- The top's register tree spreads 191.0 ps at SS once routed (limit
-  111 ps), with its latest leaf at 691.8 ps (limit 555 ps). That costs the
-  port registers' distance from the mean (101.7 ps, limit 55.6 ps) and the
-  top's hold in shift (-97.1 ps at FF). Padding the early leaves after
-  global routing was tried and dropped (`runs/top_11_clock_plan.rst`).
-- The top's func hold at FF (-67.0 ps) is on paths from the `scan_in`
-  ports into the top's own scan flops, which the func mode times with a
-  0 ps minimum input delay.
-- The top's router leaves 10 violations and one short on M6 at u_bank0's
-  east edge, where a clock net and a signal net run over the bank's
-  obstruction at the channel (`runs/top_12_strap_halo.rst`).
-- Flat timing: the top's exception on the banks' `scan_in` pins names
-  module pins, which flat timing cannot end a path on, so its func,
-  capture and mbist setup figures (-239.4 ps) include paths that the
-  exception cuts at the top. Its sdc items fail and are listed.
-- Static IR drop at the top is over its share (see the table).
+- The bank's setup and hold, open since bank_12, are closed by the ECO
+  stage (bank_18: setup +18.5 ps, hold +7.0 ps, no slew miss). Before it,
+  three attempts at the input paths had missed (an ECO that could not be
+  routed, registers clocked earlier, a larger minimum input delay; see
+  `runs/bank_15_input_path_trials.rst`). About 7,000 of the bank's 37,354
+  cells are hold buffers.
+- The top's setup (-115.0 ps, top_14) is on input paths where its ECO
+  round put hold buffers that it had estimated without wires. The script
+  is fixed (split buffers only after the timing repair), but the fixed
+  round has not run on the top.
+- The top's hold and removal in shift and capture on `rst_n` into its
+  synchronizers (-31.3 ps and -44.6 ps) are cut in the flow mode of the
+  constraints as in func, so neither the flow's repair nor the ECO sees
+  them.
+- The top's register tree spreads 193.7 ps at SS once routed (limit
+  111 ps), with its latest leaf at 694.1 ps (limit 555 ps). That costs the
+  port registers' distance from the mean (103.4 ps, limit 55.6 ps).
+  Padding the early leaves after global routing was tried and dropped
+  (`runs/top_11_clock_plan.rst`).
+- The top's router leaves 14 violations and 3 shorts at u_bank0's east
+  edge, where a clock net and a signal net run over the bank's obstruction
+  at the channel (`runs/top_12_strap_halo.rst`); the ECO's rerouting left
+  them as it found them.
+- Static IR drop at the top is over its share (top_13, see the table).
+  top_14's sign-off IR item passed at 1.22%, but at a total power of
+  17.0 mW, below the banks' own 270 mW, so it did not count the banks; why
+  is not yet found, and that figure does not stand.
+- Flat timing: the top's exception on the banks' `scan_in` pins now cuts
+  the paths through the module pins in flat form, and the sdc items pass
+  in every mode (ef636a6).
 - Macro clock gates were specified, reviewed and brought to the tree step
   in a trial, but the tree step's hold repair did not converge with them,
   so they are not in the design (`runs/bank_13_macro_clock_gates.rst`).
-- The scripted ECO stage on the routed bank (`make bank-eco`) is a trial
-  outside `bank-final`. On bank_12 its repair took setup from -100.4 to
-  -3.8 ps but hold from -57.7 to -72.5 ps, and three ways of routing the
-  changed nets failed (`runs/bank_12_eco_trials.rst`). No ECO runs in
-  `make signoff`.
+- The ECO stage (`flow/scripts/eco.tcl`, inside `bank-final` and
+  `top-final`) costs a full detailed routing pass each round: about an hour
+  for the bank and half an hour for the top on 8 threads
+  (`runs/bank_17_eco_stage.rst`). Its repair estimates the nets that it
+  changes, which read 28 ps of setup short once routed (bank_17), so the
+  bank runs a second round with a 30 ps margin.
+- The stage has not yet run inside one whole `make signoff` from a clean
+  checkout: bank_17, bank_18 and top_14 were run by hand, the same script
+  and settings, on copies of clean_02's databases.
 - FastRoute takes the banks' M6 obstruction as a block of M7 while M7 is
   its top routing layer. The top's global routing step therefore names M8
   as the top layer with no capacity (see `runs/top_07_routing_over_banks.rst`).
@@ -108,7 +124,7 @@ These are open at this revision. Each has its row in `signoff/pending`.
 - `scan_out` is not checked by the bench, because it is 0 in the RTL and a
   chain output in the scan-inserted netlist. The scan shift simulation of
   the routed netlists covers it.
-- Release 1.0 is not cut. The design is not signed off, and several misses
+- Release 1.0 is not cut. The top is not signed off, and several misses
   above have not yet had three attempts.
 
 ## Tools
@@ -136,8 +152,8 @@ with an empty HOME passed in 18 minutes on this machine, beside flow runs.
 
 | Target | Result |
 |---|---|
-| `make bank-final`, `make bank-views` | routed bank with GDS, LEF and Liberty at the slow, typical and fast corners |
-| `make top-final` | routed top with its GDS |
+| `make bank-final`, `make bank-views` | routed bank after its ECO stage (two rounds), with GDS, LEF and Liberty at the slow, typical and fast corners |
+| `make top-final` | routed top after its ECO stage (one round), with its GDS |
 | `make handoff` | both levels' database, GDS, netlist, SPEF, SDC of each mode, LEF and Liberty at SS, TT and FF, the chain lists, MBIST map and TAP instruction list and a manifest, each read back once, under `build/handoff` |
 | `make signoff` | everything above from a clean checkout, then `signoff run` at both levels (the bank's beside the top's flow) and the project's own checks; outside CI, about five hours with `NUM_CORES=8` |
 | `make checks` | the own checks alone: floorplan, chains, clock trees, cells, MBIST map, flat timing, IR at both powers, gate-level runs, planted failures |
