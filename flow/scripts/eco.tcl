@@ -115,7 +115,7 @@ proc dont_use {name} {
 }
 
 set eco_splits 0
-proc repair_slew_by_sizing {} {
+proc repair_slew_by_sizing {split} {
   for {set round 1} {$round <= 6} {incr round} {
     set resized 0
     set drivers {}
@@ -160,6 +160,10 @@ proc repair_slew_by_sizing {} {
     if {$resized == 0} {
       break
     }
+  }
+
+  if {!$split} {
+    return
   }
 
   # Where the largest driver is not enough, the net's wire is the cause
@@ -215,19 +219,24 @@ if {[env_var_exists_and_non_empty ECO_GRT_TOP_LAYER]} {
 }
 global_route -start_incremental
 # Slew first, then setup and hold in func, then hold with the scan
-# controls free, which adds the shift paths. ECO_SETUP_MARGIN is the
-# round's setup margin (see the Makefile).
+# controls free, which adds the shift paths, then slew again. Buffers that
+# split a net go in only in the last pass: a new net has no routes, and
+# with one the design no longer reads as routed, so that repair_timing
+# estimates the nets it changes without wires (EST-0027). On top_14 its
+# hold buffers at input ports, estimated so at +1.1 ps of setup, cost up to
+# -115.0 ps in sign-off (flush_ready to u_flush_stream.slot[66]).
+# ECO_SETUP_MARGIN is the round's setup margin (see the Makefile).
 if {[env_var_exists_and_non_empty ECO_SETUP_MARGIN]} {
   set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
 }
-repair_slew_by_sizing
+repair_slew_by_sizing 0
 set_case_analysis 0 $scan_controls
 repair_timing_helper -setup -skip_buffer_removal
 repair_timing_helper -hold -skip_buffer_removal
 unset_case_analysis $scan_controls
 report_slack "Repaired in func"
 repair_timing_helper -hold -skip_buffer_removal
-repair_slew_by_sizing
+repair_slew_by_sizing 1
 report_slack "Repaired"
 
 # Only new and resized cells move: every unchanged cell is locked.
