@@ -159,6 +159,6 @@ top_14 in the same way (``make bank-image``, ``make top-image``).
 ------------------
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of each
-level (bank_14 and top_13), written by
+level (bank_18 and top_14), written by
 ``signoff run --record``. The check ``record`` of later runs holds their
 figures to it.

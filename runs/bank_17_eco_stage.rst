@@ -173,11 +173,19 @@ are not things an ECO on the top's cells reaches, and stay open.
 ---------------
 
 bank_18's sign-off was run again in the trial folder with the two stale
-rows removed (``signoff run signoff/mpc_bank.toml -j 6 --record``). At
-this record's commit it was still running, and every check that had ended
-passed: placement, size, structure, grid, design, lvs, crossings, equiv,
-power, bench, routing, rtl, parasitics, electrical, slack, corners,
-macros, ir and coverage.
+rows removed (``signoff run signoff/mpc_bank.toml -j 6 --record``)::
+
+   SIGNOFF PASS mpc_bank: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+with setup +18.5 ps, hold +7.0 ps and 67.507 mW. The top's sign-off of
+top_14 ended::
+
+   SIGNOFF FAIL mpc_top (not signed off): 21 passed; failed: ir; open: routing, lvs, slack, clocks, electrical, levels
+
+Its ir item failed only on the row that it found stale (see section 3 for
+why that figure does not stand), and its levels item found no run of the
+bank's own that had judged the bank GDS it read, since bank_18's sign-off
+ran after it.
 
 5 Own checks
 ------------
@@ -197,8 +205,12 @@ sign-off runs:
 * Own IR: bank 0.547% / 0.574% at 31.5 mW (pass), top 2.257% / 2.371% at
   140.7 mW (open).
 * Gate-level runs: scan shift through all 32 top chains (864 cycles) and
-  8 bank chains (783 cycles), and the reset X-check, pass. The MBIST runs
-  were still running at this record's commit.
-
-The figures of the top's sign-off above are from its run that was still
-in its DRC item at this record's commit; every other check had ended.
+  8 bank chains (783 cycles), and the reset X-check, pass. TAP-driven
+  MBIST takes 20,493 cycles with no fail bit through the TAP and
+  AXI4-Lite, and the fault planted in u_bank2.u_data3 shows fail bit 35
+  alone through both.
+* The planted bad inputs of the gate-level runs failed as they should. The
+  planted check of the hand-off views could not run, because the trial
+  folder held no hand-off build (``read_views_bad: build/handoff/mpc_bank/
+  mpc_bank.lef not found``), so ``make -k checks`` ended with an error
+  there; the hand-off views of bank_18 and top_14 were not built.

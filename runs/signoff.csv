@@ -4,33 +4,33 @@ mpc_bank,bench_hit_latency_cycles,7
 mpc_bank,bench_mbist_cycles,20493
 mpc_bank,bench_notices_per_cycle,0.508
 mpc_bank,bench_requests_per_cycle,2
-mpc_bank,cell_area_um2,5130.44
+mpc_bank,cell_area_um2,5148.52
 mpc_bank,core_area_um2,22062.5
 mpc_bank,die_area_um2,22404.2
 mpc_bank,excepted_endpoints,0
 mpc_bank,exceptions,8
-mpc_bank,hold_slack_ns,-0.044011
+mpc_bank,hold_slack_ns,0.006996
 mpc_bank,period_ns,1.111
-mpc_bank,power_mw,67.505
-mpc_bank,setup_slack_ns,-0.099758
+mpc_bank,power_mw,67.5072
+mpc_bank,setup_slack_ns,0.018458
 mpc_bank,synth_cells,23433
 mpc_bank,timed_endpoints,45402
-mpc_bank,wire_length_um,312083
+mpc_bank,wire_length_um,312261
 mpc_top,bench_bank_requests_per_cycle,1
 mpc_top,bench_hit_latency_cycles,7
 mpc_top,bench_mbist_cycles,20493
 mpc_top,bench_notices_per_cycle,0.508
 mpc_top,bench_requests_per_cycle,2
-mpc_top,cell_area_um2,3222.91
+mpc_top,cell_area_um2,3316.89
 mpc_top,core_area_um2,122276
 mpc_top,die_area_um2,123112
 mpc_top,excepted_endpoints,716
 mpc_top,exceptions,18
-mpc_top,hold_slack_ns,-0.09706
+mpc_top,hold_slack_ns,-0.044627
 mpc_top,max_delays_ns,31.111
 mpc_top,period_ns,1.111
-mpc_top,power_mw,286.868
-mpc_top,setup_slack_ns,-0.016117
+mpc_top,power_mw,17.0195
+mpc_top,setup_slack_ns,-0.115002
 mpc_top,synth_cells,15913
 mpc_top,timed_endpoints,26918
-mpc_top,wire_length_um,509369
+mpc_top,wire_length_um,513748

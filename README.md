@@ -12,9 +12,8 @@ with scan, March C- MBIST of all 67 macros and an IEEE 1149.1 TAP.
 ![Routed top level, run top_14](runs/mpc_top_routed.png)
 
 The design is **not signed off**, and release 1.0 is not cut. The bank
-partition signs off: its sign-off run on bank_18 passes every check
-(SIGNOFF PASS with the pending rows that nothing fails under removed, see
-below). The top does not: it misses setup by 115.0 ps on input paths, hold
+partition signs off: `signoff run signoff/mpc_bank.toml` on bank_18
+ends SIGNOFF PASS (27 checks passed; record `runs/bank_17_eco_stage.rst`). The top does not: it misses setup by 115.0 ps on input paths, hold
 and removal on its reset paths in the test modes, the port registers' skew,
 12 pins of slew and its IR share, and its router leaves 14 violations and 3
 shorts at u_bank0's east edge. Every miss stands in `signoff/pending` with
@@ -47,7 +46,7 @@ sources. Runs named bank_NN and top_NN are rows of `runs/README.rst`;
 | Requests per cycle, hits, two banks | at least 2.0 | 2.0 | met | bench `+test=workload` | 8a5754a |
 | Requests per cycle, hits, one bank | at least 1.0 | 1.0 | met | bench `+test=workload` | 8a5754a |
 | MBIST of 67 macros from the TAP, RTL | at most 50,000 cycles | 20,493 | met | bench `+test=mbist` | 8a5754a |
-| MBIST on the routed netlists | passes within 50,000 cycles | 20,493 cycles, no fail bit among 67 macros through the TAP and AXI4-Lite; a fault planted in u_bank2.u_data3 shows fail bit 35 alone through both | met | `make gate-sim` on bank_14, top_13 | aed1ce4 |
+| MBIST on the routed netlists | passes within 50,000 cycles | 20,493 cycles, no fail bit among 67 macros through the TAP and AXI4-Lite; a fault planted in u_bank2.u_data3 shows fail bit 35 alone through both | met | `make gate-sim` on bank_18, top_14 | 7b8ca30 |
 | Coverage, lines and branches | at least 90% | bank 100% and 100%, top 100% and 100% | met | signoff on bank_14, top_13 | aed1ce4 |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | bank 30/30 and 20/20, top 27/30 and 15/20 | met | signoff on bank_14, top_13 | aed1ce4 |
 | Bank outline and utilization | 1:2 at 53%, at most 22,405 um2 | 211.68 x 105.84 um (22,404 um2), 54.4% routed | met (band 53 +- 3) | bank_18, `make check-cells` | d9e7265 |
@@ -60,8 +59,8 @@ sources. Runs named bank_NN and top_NN are rows of `runs/README.rst`;
 | SLVT share at each level | at most 28% | bank 6.1%, top 9.9% | met | `make check-cells` on bank_18, top_14 | d9e7265 |
 | Scan chains | 32 to 40, within 3% | 32 chains of 734 to 736 flops, 8 bank segments of 654 to 655 | met | `make check-chains` on bank_18, top_14 | d9e7265 |
 | Lockup latches at every crossing | all | 40: core to bank 24, core to cfg_clk 8, cfg_clk to bank 8 | met | `make check-chains` on top_14 | d9e7265 |
-| Scan shift through every chain, routed | passes | bank 8 of 8 (783 shift cycles), top 32 of 32 (864 shift cycles), zero delay, Icarus | met | `make gate-sim` on bank_14, top_13 | aed1ce4 |
-| No control output unknown after reset | none | 15 of 15 known, Icarus, routed netlists | met | `make gate-sim` on bank_14, top_13 | aed1ce4 |
+| Scan shift through every chain, routed | passes | bank 8 of 8 (783 shift cycles), top 32 of 32 (864 shift cycles), zero delay, Icarus | met | `make gate-sim` on bank_18, top_14 | 7b8ca30 |
+| No control output unknown after reset | none | 15 of 15 known, Icarus, routed netlists | met | `make gate-sim` on bank_18, top_14 | 7b8ca30 |
 | Static IR drop, bank | 0.6% at the higher power | signoff passes at 67.5 mW; own 0.547% (VDD) and 0.574% (VSS) at 31.5 mW | met | signoff and `make ir-bank` on bank_18 | d9e7265 |
 | Static IR drop, top | 1.8% at the higher power | signoff 4.83% (VDD) and 5.08% (VSS) with banks at 67.5 mW (top_13; top_14's run left the banks' power out); own 2.257% and 2.371% at 140.7 mW (top_14) | open | signoff on top_13, `make ir-top` on top_14 | d9e7265 |
 | Routing, DRC, LVS | clean | bank clean (the ECO's rerouting converged in both rounds); top: 14 router markers at u_bank0's east edge and 3 shorts there | open at the top | signoff on bank_18, top_14 | d9e7265 |
@@ -147,8 +146,8 @@ The test command is `make ci`. It runs the function checks of `signoff` at
 both levels (lock, design, bench, coverage, mutants), the bank's flow through
 global placement with its views, the top's synthesis, the early sign-off of
 both levels and the floorplan check with its planted failure. `.ci/run`
-installs what CI needs and calls it. A run from a clean clone at 7b8a79d
-with an empty HOME passed in 18 minutes on this machine, beside flow runs.
+installs what CI needs and calls it. A run from a clean clone at 7b8ca30
+with an empty HOME passed in 22 minutes on this machine, beside flow runs.
 
 | Target | Result |
 |---|---|
