@@ -19,6 +19,8 @@ TOP  = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/mpc_top/config.mk
 
 BANK_RESULTS = $(WORK_HOME)/results/asap7/mpc_bank/base
 TOP_RESULTS  = $(WORK_HOME)/results/asap7/mpc_top/base
+BANK_REPORTS = $(WORK_HOME)/reports/asap7/mpc_bank/base
+TOP_REPORTS  = $(WORK_HOME)/reports/asap7/mpc_top/base
 
 .PHONY: all bank-synth bank-floorplan bank-global-place bank-place bank-cts bank-route \
         bank-eco bank-final bank-views bank-timing bank-image top-synth top-floorplan top-place \
@@ -42,16 +44,22 @@ all: top-final
 # The bank's second round repairs setup from the extracted wires of the
 # first, with a margin for what its own rerouting changes (bank_17: the
 # first round's estimate read 0.0 ps, sign-off -28.0 ps after rerouting).
+# The top does the same (a repair-only round on top_13 estimated -15.7 ps
+# once its last buffers were in). Each round also routes again the nets
+# that its input's last detailed routing report names.
 BANK_ECO_SETUP_MARGINS = 0 30
-TOP_ECO_SETUP_MARGINS  = 0
+TOP_ECO_SETUP_MARGINS  = 0 30
 
 define eco_stage
 	if [ ! -f $(2)/6_eco.done ] || [ $(2)/5_route.odb -nt $(2)/6_eco.done ]; then \
 	  rm -f $(2)/6_eco.done; round=0; \
-	  for margin in $(3); do \
+	  for margin in $(4); do \
 	    round=$$((round + 1)); \
 	    cp $(2)/6_final.odb $(2)/6_eco_in.odb && cp $(2)/6_final.spef $(2)/6_eco_in.spef && \
-	    $(1) run ECO_SETUP_MARGIN=$$margin RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl \
+	    drc=$(3)/5_route_drc.rpt; [ $$round = 1 ] || drc=$(3)/6_eco_drc.rpt; \
+	    cp $$drc $(3)/6_eco_in_drc.rpt && \
+	    $(1) run ECO_SETUP_MARGIN=$$margin ECO_DRC_IN=$(3)/6_eco_in_drc.rpt \
+	      RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl \
 	      RUN_LOG_NAME_STEM=6_eco_$$round && \
 	    $(1) do-6_report || exit 1; \
 	  done; \
@@ -82,7 +90,7 @@ bank-route:
 
 bank-final:
 	$(BANK) finish
-	$(call eco_stage,$(BANK),$(BANK_RESULTS),$(BANK_ECO_SETUP_MARGINS))
+	$(call eco_stage,$(BANK),$(BANK_RESULTS),$(BANK_REPORTS),$(BANK_ECO_SETUP_MARGINS))
 
 bank-eco: bank-final
 
@@ -137,7 +145,7 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
 
 top-final: top-route
 	$(TOP) finish
-	$(call eco_stage,$(TOP),$(TOP_RESULTS),$(TOP_ECO_SETUP_MARGINS))
+	$(call eco_stage,$(TOP),$(TOP_RESULTS),$(TOP_REPORTS),$(TOP_ECO_SETUP_MARGINS))
 
 top-eco: top-final
 

@@ -97,6 +97,16 @@ export DETAILED_ROUTE_END_ITERATION ?= 20
 # The ECO stage's incremental global routing names M8 in the same way.
 export ECO_GRT_TOP_LAYER = M8
 
+# The banks' obstructed layers get no global routing capacity
+# (block_keepout.tcl).
+export KEEPOUT_MASTERS = mpc_bank
+
+# Slew at a register's clock pin over which the ECO buffers that pin. The
+# specification allows 60 ps at TT. The ECO reads SS and FF, where the two
+# pins over the limit at TT in top_14 read 87 and 110 ps, and the next
+# highest of the 2,713 clock pins under 50 ps (top_13).
+export ECO_CLOCK_SLEW_LIMIT = 55
+
 # -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------

@@ -16,6 +16,70 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_eco_in.odb
 set block [ord::get_db_block]
+remove_fillers
+
+# -----------------------------------------------------------------------------
+# Incremental global routing
+# -----------------------------------------------------------------------------
+# ECO_GRT_TOP_LAYER names a layer above the routing layers as the global
+# router's top layer, with no capacity, where the level's own global
+# routing step does so (the top: FastRoute takes the banks' M6 obstruction
+# as a block of M7 too while M7 is its top layer, and the first top ECO's
+# rerouted nets around the banks reached 1.03 ns of slew).
+source $::env(FASTROUTE_TCL)
+if {[env_var_exists_and_non_empty ECO_GRT_TOP_LAYER]} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(ECO_GRT_TOP_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(ECO_GRT_TOP_LAYER)
+  set_global_routing_layer_adjustment $::env(ECO_GRT_TOP_LAYER) 1.0
+}
+source $::env(FLOW_SCRIPTS)/block_keepout.tcl
+block_route_keepout
+
+proc destroy_wire {net} {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+
+# The signal nets that the router left in violation (ECO_DRC_IN, the last
+# detailed routing report of the input) lose their wires and get new
+# guides. The incremental global router routes a net again only where its
+# pins have changed, so each such net carries the input of a spare buffer
+# while the router reads the design, and the buffer is gone before any
+# timing is read.
+if {![file exists $::env(ECO_DRC_IN)]} {
+  error "eco.tcl: no detailed routing report at $::env(ECO_DRC_IN)"
+}
+set report [open $::env(ECO_DRC_IN)]
+set marked_nets {}
+foreach token [regexp -all -inline {net:\S+} [read $report]] {
+  set net [$block findNet [string map {\\ {}} [string range $token 4 end]]]
+  if {$net ne "NULL" && ![$net isSpecial]} {
+    lappend marked_nets $net
+  }
+}
+close $report
+set marked_nets [lsort -unique $marked_nets]
+set spare_master [[ord::get_db] findMaster $::env(ECO_SPLIT_BUFFER)]
+set spares {}
+foreach net $marked_nets {
+  set spare [odb::dbInst_create $block $spare_master eco_reroute_[llength $spares]]
+  set anchor [[lindex [$net getITerms] 0] getInst]
+  $spare setLocation {*}[$anchor getLocation]
+  $spare setPlacementStatus PLACED
+  [$spare findITerm A] connect $net
+  lappend spares $spare
+  utl::info FLW 968 "Net [$net getName] is in violation in the input's routing report: it loses its wires and is routed from new guides."
+}
+global_route -start_incremental
+foreach spare $spares {
+  [$spare findITerm A] disconnect
+  odb::dbInst_destroy $spare
+}
+foreach net $marked_nets {
+  destroy_wire $net
+}
 
 # -----------------------------------------------------------------------------
 # Constraints and parasitics
@@ -68,7 +132,6 @@ proc net_shape {net} {
   return [lsort $shape]
 }
 
-remove_fillers
 set masters [dict create]
 set locations [dict create]
 foreach inst [$block getInsts] {
@@ -166,6 +229,36 @@ proc repair_slew_by_sizing {split} {
     return
   }
 
+  # A register's clock pin over ECO_CLOCK_SLEW_LIMIT gets a buffer beside
+  # it. The tree builder left two registers on long nets whose other loads
+  # are leaf buffers (top_13 and top_14: u_response_merge.lookup_resp_entry
+  # [22] on a 110 um trunk net at 108.1 ps of slew at TT, where sign-off
+  # allows 60 ps to a clock pin). Sizing the driver would move the whole
+  # subtree, so only the register is taken off the net.
+  if {[env_var_exists_and_non_empty ECO_CLOCK_SLEW_LIMIT]} {
+    set clock_buffer [lindex [get_lib_cells */$::env(ECO_SPLIT_BUFFER)] 0]
+    set clock_loads [dict create]
+    foreach pin [get_pins -quiet -hierarchical */CLK] {
+      set slew [get_property $pin slew_max_rise]
+      if {$slew eq "" || $slew <= $::env(ECO_CLOCK_SLEW_LIMIT)} {
+        continue
+      }
+      dict lappend clock_loads [get_full_name [get_nets -of_objects $pin]] $pin
+      utl::info FLW 967 [format "Clock pin %s at %.1f ps of slew." [get_full_name $pin] $slew]
+    }
+    dict for {net pins} $clock_loads {
+      foreach pin $pins {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        set box [$inst getBBox]
+        set dbu [$::block getDbUnitsPerMicron]
+        set index [incr ::eco_splits]
+        insert_buffer -buffer_cell $clock_buffer -net [get_nets $net] -load_pins $pin \
+          -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+          -buffer_name eco_clock_$index -net_name eco_clock_net_$index
+      }
+    }
+  }
+
   # Where the largest driver is not enough, the net's wire is the cause
   # (bank_14: net7105, 42 loads over 30 um, 15 pins at up to 343.9 ps): a
   # buffer at their centre takes the pins over the limit off the net. Clock
@@ -187,7 +280,7 @@ proc repair_slew_by_sizing {split} {
     set x 0.0
     set y 0.0
     foreach pin $pins {
-      set inst [$::block findInst [get_full_name [get_cells -of_objects $pin]]]
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
       set box [$inst getBBox]
       set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
       set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
@@ -206,18 +299,6 @@ proc repair_slew_by_sizing {split} {
 # -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
-# ECO_GRT_TOP_LAYER names a layer above the routing layers as the global
-# router's top layer, with no capacity, where the level's own global
-# routing step does so (the top: FastRoute takes the banks' M6 obstruction
-# as a block of M7 too while M7 is its top layer, and the first top ECO's
-# rerouted nets around the banks reached 1.03 ns of slew).
-source $::env(FASTROUTE_TCL)
-if {[env_var_exists_and_non_empty ECO_GRT_TOP_LAYER]} {
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(ECO_GRT_TOP_LAYER) \
-    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(ECO_GRT_TOP_LAYER)
-  set_global_routing_layer_adjustment $::env(ECO_GRT_TOP_LAYER) 1.0
-}
-global_route -start_incremental
 # Slew first, then setup and hold in func, then hold with the scan
 # controls free, which adds the shift paths, then slew again. Buffers that
 # split a net go in only in the last pass: a new net has no routes, and
@@ -264,13 +345,6 @@ check_placement -verbose
 # taken the access point that the old wire used, and it then stops with
 # DRT-1231 on a net that was not touched (top_13: queue[353]/SE, 25 minutes
 # into the ECO).
-proc destroy_wire {net} {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-
 set changed_insts {}
 set rows [dict create]
 foreach inst [$block getInsts] {

@@ -17,6 +17,8 @@ source $::env(FLOW_SCRIPTS)/pre_global_route.tcl
 # is free and M8 carries no route.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-M8 -clock $::env(MIN_CLK_ROUTING_LAYER)-M8
 set_global_routing_layer_adjustment M8 1.0
+source $::env(FLOW_SCRIPTS)/block_keepout.tcl
+block_route_keepout
 
 pin_access
 global_route -allow_congestion -congestion_iterations 10 -verbose \
