@@ -202,31 +202,34 @@ set_input_delay {*}$tck_arrival  -min 0   [get_ports trst_n]
 # Outside the test modes the resets are asynchronous and reach only their
 # synchronizers, rst_n and cfg_rst_n also the first stage of their timed
 # copies on core_clk. Each is bounded to one period of the fastest clock that
-# samples it and has no hold check. The flow, where test_mode is free, keeps
-# the bounds and times the hold and removal of rst_n and trst_n as the test
-# modes do, so that its repair sees the reset paths that sign-off times in
-# shift and capture (top_14: removal -44.6 ps and hold -31.3 ps there,
-# untouched by every repair while the flow cut them as in func). cfg_rst_n
-# stays cut in the flow: its synchronizer runs on the generated cfg_clk,
-# whose fast-corner latency takes the slow corner's delays while the flow
-# loads both corners, so that the flow read -198.2 ps of removal where
-# sign-off reads -22.2 ps, and its repair put 20 buffers on cfg_rst_n and
-# broke the one-period bound by 63.8 ps (first ECO round of top_15).
-if {$mode ni $test_modes} {
+# samples it and has no hold check. The flow, where test_mode is free,
+# times every reset as the test modes do, as data over its tree and its
+# bypass, so that its repair sees the paths that sign-off times in shift and
+# capture (top_14: removal -44.6 ps at the synchronizers there, untouched
+# while the flow cut them as in func). The bound of func would also hold
+# the bypass in the flow, where it is not a path of func (-421.9 ps from
+# rst_n into the reset tree of u_durability_table in top_15). Only the hold
+# of cfg_rst_n stays cut in the flow: its synchronizer runs on the
+# generated cfg_clk, whose fast-corner latency takes the slow corner's
+# delays while the flow loads both corners, so that the flow read -198.2 ps
+# of removal where sign-off reads -22.2 ps, and its repair put 20 buffers
+# on cfg_rst_n and broke the bound by 63.8 ps (a first ECO round on top_13).
+if {$mode in {func mbist}} {
   # core reset: asynchronous, one core period
   set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
+  # core reset: asynchronous, no hold check
+  set_false_path -hold -from [get_ports rst_n]
   # configuration reset: asynchronous, one core period for the core_clk stages
   set_max_delay -ignore_clock_latency $clk_period -from [get_ports cfg_rst_n]
   # configuration reset: asynchronous, no hold check
   set_false_path -hold -from [get_ports cfg_rst_n]
   # TAP reset: asynchronous, one tck period
   set_max_delay -ignore_clock_latency $tck_period -from [get_ports trst_n]
-}
-if {$mode in {func mbist}} {
-  # core reset: asynchronous, no hold check
-  set_false_path -hold -from [get_ports rst_n]
   # TAP reset: asynchronous, no hold check
   set_false_path -hold -from [get_ports trst_n]
+} elseif {$mode eq "flow"} {
+  # configuration reset: no hold check in the flow's two-corner session
+  set_false_path -hold -from [get_ports cfg_rst_n]
 }
 
 # -----------------------------------------------------------------------------

@@ -114,9 +114,10 @@ proc report_slack {label} {
   set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
   set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
   unset_case_analysis $::scan_controls
+  set scan_setup [expr {[sta::worst_slack_cmd max] * 1e12}]
   set scan_hold [expr {[sta::worst_slack_cmd min] * 1e12}]
-  utl::info FLW 960 [format "%s: setup %.1f ps and hold %.1f ps in func, hold %.1f ps with the scan controls free, %d slew violations." \
-    $label $setup $hold $scan_hold [sta::max_slew_violation_count]]
+  utl::info FLW 960 [format "%s: setup %.1f ps and hold %.1f ps in func, setup %.1f ps and hold %.1f ps with the scan controls free, %d slew violations." \
+    $label $setup $hold $scan_setup $scan_hold [sta::max_slew_violation_count]]
 }
 report_slack "Routed"
 
@@ -299,20 +300,34 @@ proc repair_slew_by_sizing {split} {
 # -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
-# Slew first, then setup and hold in func, then hold with the scan
-# controls free, which adds the shift paths, then slew again. Buffers that
-# split a net go in only in the last pass: a new net has no routes, and
-# with one the design no longer reads as routed, so that repair_timing
-# estimates the nets it changes without wires (EST-0027). On top_14 its
-# hold buffers at input ports, estimated so at +1.1 ps of setup, cost up to
-# -115.0 ps in sign-off (flush_ready to u_flush_stream.slot[66]).
+# Slew first, then setup with the scan controls free, hold in func, hold
+# with the scan controls free, which adds the shift paths, then slew
+# again. Buffers that split a net go in only in the last pass, after the
+# timing repair (on top_14 they went in first, and the repair then
+# estimated its own hold buffers at input ports without wires: -115.0 ps
+# in sign-off from flush_ready to u_flush_stream.slot[66]).
 # ECO_SETUP_MARGIN is the round's setup margin (see the Makefile).
 if {[env_var_exists_and_non_empty ECO_SETUP_MARGIN]} {
   set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
 }
 repair_slew_by_sizing 0
-set_case_analysis 0 $scan_controls
+
+# The timing repair reads parasitics estimated from the global routes, which
+# the incremental router extends to every net that the repair adds or
+# changes. With the extracted parasitics it took wire-load models for those
+# nets (EST-0027), and OpenROAD refuses extracted parasitics beside
+# estimated ones (EST-0104). On the top, whose input buffers stand up to
+# 104 um from their ports, the hold buffers put in there on wire-load
+# models cost 103 ps of setup once routed (first round of top_15 on top_13:
+# durable_seq[9] into u_durability_table.notice_high[9], estimated at
+# +0.9 ps). The sizing above and the report before it read the extraction.
+estimate_parasitics -global_routing
+report_slack "Estimated from the global routes"
+# Setup is repaired with the scan controls free, which adds to func the
+# test modes' reset paths (top_15: recovery -43.1 ps in capture from rst_n
+# into the reset tree, after the first round's hold buffers on rst_n).
 repair_timing_helper -setup -skip_buffer_removal
+set_case_analysis 0 $scan_controls
 repair_timing_helper -hold -skip_buffer_removal
 unset_case_analysis $scan_controls
 report_slack "Repaired in func"
