@@ -28,19 +28,19 @@ The clock tree inside the block runs from the ``clk`` pin to every
 register, so the chip balances its own tree to the pin. The following table
 gives the insertion delay from the pin to the earliest and the latest sink,
 for a rising and a falling transition, as the block's timing views state
-them (``min_clock_tree_path`` and ``max_clock_tree_path``, run top_13 with
-extracted parasitics). The own clock tree check reads the latest register
-clock pin at 691.8 ps at SS and 491.2 ps at FF. The port budgets of
-Section 10 count from the mean arrival of ``core_clk`` at the top's
-registers, which sign-off reads at 536.2 ps at SS, 423.6 ps at TT and
-361.0 ps at FF.
+them (``min_clock_tree_path`` and ``max_clock_tree_path`` of the hand-off
+views of run top_16, with extracted parasitics). The own clock tree check
+reads the latest register clock pin at 733.0 ps at SS and 516.0 ps at FF.
+The port budgets of Section 10 count from the mean arrival of ``core_clk``
+at the top's registers, which sign-off reads at 526.8 ps at SS, 415.3 ps
+at TT and 353.1 ps at FF (top_16).
 
 =======  ====================  ====================
 Corner   Earliest, rise/fall   Latest, rise/fall
 =======  ====================  ====================
-SS       192.3 / 210.7 ps      616.9 / 693.0 ps
-TT       159.8 / 171.4 ps      511.7 / 565.4 ps
-FF       140.4 / 149.3 ps      453.1 / 496.6 ps
+SS       192.1 / 210.6 ps      656.7 / 735.4 ps
+TT       159.7 / 171.3 ps      542.4 / 594.5 ps
+FF       140.2 / 149.0 ps      477.0 / 518.3 ps
 =======  ====================  ====================
 
 ``tck`` is asynchronous, up to 50 MHz. In scan shift ``clk`` runs at 100 MHz

@@ -57,6 +57,8 @@ top_11   08:48, bank_12     443.36 x 277.68  6 routed     -104.4    -4,239    -4
 top_12   08:48, bank_12     443.36 x 277.68  6 routed     -         -         -         -         10       -           -      -
 top_13   08:48, bank_14     443.36 x 277.68  6 routed     -16.1     -32       -97.1     -         10       3,223       -      24,511
 top_14   08:48, bank_17     443.36 x 277.68  6 ECO 1      -115.0    -9,147    -31.3     -         14       -           -      25,774
+top_15   08:48, bank_18     443.36 x 277.68  6 ECO 2      -43.6     -95       -27.5     -         0        3,323       -      25,833
+top_16   08:48, bank_18     443.36 x 277.68  6 ECO 2      -26.0     -59       -36.7     -         0        3,281       -      25,268
 =======  =================  ===============  ===========  ========  ========  ========  ========  =======  ==========  =====  ======
 
 FE is FILL_ENGINES, and the RTL column gives the time of the newest source
@@ -89,9 +91,12 @@ routing stopped on overflow, and bank_16 after global routing with the
 flow's parasitics. bank_17, bank_18 and top_14 are rounds of the ECO stage
 on the routed database (``6 ECO``), read by sign-off: bank_17 on bank_14,
 bank_18 on bank_17 with a 30 ps setup margin, top_14 on top_13 with
-bank_17's views and signed off with bank_18's. Their DRC column is the
-router's count after the ECO's rerouting, and their TNS the sum of the
-setup misses that sign-off reports at SS.
+bank_17's views and signed off with bank_18's, top_15 and top_16 on top_13
+with bank_18's views in two rounds each (``top_15_top_eco.rst``). Their DRC
+column is the router's count after the ECO's rerouting, their TNS the sum
+of the setup misses that sign-off reports at SS in func, their WNS the
+worst setup or recovery miss of any mode at SS, and their hold the worst
+of any mode and corner.
 
 2 Records
 ---------
@@ -144,6 +149,10 @@ Record                                  Decision
 ``bank_17_eco_stage.rst``               ECO stage on the routed levels inside bank-final and
                                         top-final: two bank rounds, one top round; bank
                                         signs off (bank_17, bank_18, top_14)
+``top_15_top_eco.rst``                  Top ECO: banks closed to global routing, nets in
+                                        violation routed again, resets timed in the flow,
+                                        repair on the global routes' parasitics; routing
+                                        and LVS clean (top_15, top_16)
 ======================================  =====================================================
 
 3 Pictures
@@ -153,12 +162,12 @@ Record                                  Decision
 ``mpc_top_placed.png`` the placed top of top_04, each with the cell density
 as a heat map over the macros and the pins. ``mpc_bank_routed.png`` and
 ``mpc_top_routed.png`` show the routed bank of bank_18 and the routed top of
-top_14 in the same way (``make bank-image``, ``make top-image``).
+top_16 in the same way (``make bank-image``, ``make top-image``).
 
 4 Sign-off figures
 ------------------
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of each
-level (bank_18 and top_14), written by
+level (bank_18 at e8cb1ed and top_16 at 047cea4), written by
 ``signoff run --record``. The check ``record`` of later runs holds their
 figures to it.

@@ -103,9 +103,11 @@ export KEEPOUT_MASTERS = mpc_bank
 
 # Slew at a register's clock pin over which the ECO buffers that pin. The
 # specification allows 60 ps at TT. The ECO reads SS and FF, where the two
-# pins over the limit at TT in top_14 read 87 and 110 ps, and the next
-# highest of the 2,713 clock pins under 50 ps (top_13).
-export ECO_CLOCK_SLEW_LIMIT = 55
+# pins over the limit at TT in top_14 read 87 and 110 ps. At 55 ps the ECO
+# also buffered u_response_merge.pending[4] (58.7 ps, within the limit at
+# TT), already the top's latest register, and its clock came 38.9 ps later
+# still (733.0 ps at SS in top_16, 694.1 ps in top_14).
+export ECO_CLOCK_SLEW_LIMIT = 70
 
 # -----------------------------------------------------------------------------
 # Scan

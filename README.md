@@ -9,26 +9,25 @@ design is built in ASAP7 at 900 MHz as four identical hardened bank partitions
 (`mpc_bank`, 16 SRAM macros each) under a top (`mpc_top`, three SRAM macros),
 with scan, March C- MBIST of all 67 macros and an IEEE 1149.1 TAP.
 
-![Routed top level, run top_14](runs/mpc_top_routed.png)
+![Routed top level, run top_16](runs/mpc_top_routed.png)
 
 The design is **not signed off**, and release 1.0 is not cut. The bank
-partition signs off: `signoff run signoff/mpc_bank.toml` on bank_18
-ends SIGNOFF PASS (27 checks passed; record `runs/bank_17_eco_stage.rst`). The top does not: it misses setup by 115.0 ps on input paths, hold
-and removal on its reset paths in the test modes, the port registers' skew,
-12 pins of slew and its IR share, and its router leaves 14 violations and 3
-shorts at u_bank0's east edge. Every miss stands in `signoff/pending` with
+partition signs off: `signoff run signoff/mpc_bank.toml` on bank_18 at
+e8cb1ed ends SIGNOFF PASS (27 checks passed). The top does not: on top_16
+(`runs/top_15_top_eco.rst`) it misses setup by 26.0 ps and hold by
+11.8 ps, hold and removal on `cfg_rst_n` in the test modes by up to
+36.7 ps, 4 slew pins at SS, the port registers' distance from the mean
+clock arrival and its IR share. Its routing, DRC, LVS and the check that
+the banks signed off now pass. Every miss stands in `signoff/pending` with
 its figure and cause.
 
-bank_18 and top_14 come from the ECO stage that now runs inside
-`bank-final` and `top-final` (`runs/bank_17_eco_stage.rst`): two rounds on
-the bank (bank_17, bank_18) and one on the top, each run by hand on copies
-of the clean rebuild's databases (clean_02: bank_14, top_13), with the
-committed script and settings of its commit. A whole `make signoff` from a
-clean checkout with the stage has not yet been run. The top's round ran a
-version of the script that estimated its own hold buffers without wires;
-the committed script splits nets only after its timing repair, which fixes
-that, and has not yet run on the top. `FILL_ENGINES` is 2, the lowest value
-allowed, and the design is above its cell estimate (see the table).
+bank_18, top_15 and top_16 come from the ECO stage that runs inside
+`bank-final` and `top-final`: two rounds each, run by hand with the
+committed scripts of their commits on copies of the clean rebuild's
+databases (clean_02: bank_14, top_13). A whole `make signoff` from a clean
+checkout with the stage has not yet been run. `FILL_ENGINES` is 2, the
+lowest value allowed, and the design is above its cell estimate (see the
+table).
 
 **RTL freeze** is declared at commit 8a5754a, the last change to `rtl/`.
 Later RTL changes need a reason from a report, a review or a failing test.
@@ -47,23 +46,23 @@ sources. Runs named bank_NN and top_NN are rows of `runs/README.rst`;
 | Requests per cycle, hits, one bank | at least 1.0 | 1.0 | met | bench `+test=workload` | 8a5754a |
 | MBIST of 67 macros from the TAP, RTL | at most 50,000 cycles | 20,493 | met | bench `+test=mbist` | 8a5754a |
 | MBIST on the routed netlists | passes within 50,000 cycles | 20,493 cycles, no fail bit among 67 macros through the TAP and AXI4-Lite; a fault planted in u_bank2.u_data3 shows fail bit 35 alone through both | met | `make gate-sim` on bank_18, top_14 | 7b8ca30 |
-| Coverage, lines and branches | at least 90% | bank 100% and 100%, top 100% and 100% | met | signoff on bank_14, top_13 | aed1ce4 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | bank 30/30 and 20/20, top 27/30 and 15/20 | met | signoff on bank_14, top_13 | aed1ce4 |
+| Coverage, lines and branches | at least 90% | bank 100% and 100%, top 100% and 100% | met | signoff on bank_18, top_16 | e8cb1ed, 047cea4 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | bank 30/30 and 20/20, top 27/30 and 15/20 | met | signoff on bank_18, top_16 | e8cb1ed, 047cea4 |
 | Bank outline and utilization | 1:2 at 53%, at most 22,405 um2 | 211.68 x 105.84 um (22,404 um2), 54.4% routed | met (band 53 +- 3) | bank_18, `make check-cells` | d9e7265 |
-| Top die | 2x2 array, 12 um channels, 50 um strip, at most 123,113 um2 | 443.36 x 277.68 um (123,112 um2) | met | top_14 | f10d440 |
+| Top die | 2x2 array, 12 um channels, 50 um strip, at most 123,113 um2 | 443.36 x 277.68 um (123,112 um2) | met | top_16 | 047cea4 |
 | Bank cells, FILL_ENGINES = 2 | about 25,000 | 23,433 synthesized, 37,354 routed (own census, without fill and taps), 6,879 of them hold buffers at global routing and 120 from the ECO | over the estimate | bank_18 | d9e7265 |
-| Top cells, banks as macros | about 11,000 | 15,913 synthesized, 25,774 routed, 678 of them hold buffers from the ECO | over the estimate | top_14 | f10d440 |
-| Setup at SS, every mode | 0 ps | bank +18.5 ps; top -115.0 ps (273 endpoints, on input paths where the top's ECO put hold buffers; -16.1 ps in top_13); flat -127.6 ps inside the top, -117.6 ps into the banks, +30.2 ps inside the banks | bank met, top open | signoff on bank_18, top_14; `make flat-timing` | d9e7265 |
-| Hold at SS and FF, every mode | 0 ps | bank +7.0 ps; top -1.0 ps in func at FF (5 endpoints; -67.0 ps in top_13), -31.3 ps and removal -44.6 ps in shift and capture on rst_n into its synchronizers (-97.1 ps in shift in top_13); flat -40.0 ps in capture at SS | bank met, top open | signoff on bank_18, top_14; `make flat-timing` | d9e7265 |
-| Clock trees (own check), SS and FF | skew 111 ps, insertion 555 ps, banks and SRAM pins within 55.5 ps of the mean | bank skew 93.4 / 79.2 ps, insertion 370.8 ps, 2 SRAM pins 2.8 ps outside at SS; top bank registers within (-43.5 to -0.4 ps), SRAM pins within, skew 193.7 / 162.5 ps, insertion 694.1 / 493.0 ps | open | `make check-clock-tree` on bank_18, top_14 | d9e7265 |
-| SLVT share at each level | at most 28% | bank 6.1%, top 9.9% | met | `make check-cells` on bank_18, top_14 | d9e7265 |
-| Scan chains | 32 to 40, within 3% | 32 chains of 734 to 736 flops, 8 bank segments of 654 to 655 | met | `make check-chains` on bank_18, top_14 | d9e7265 |
-| Lockup latches at every crossing | all | 40: core to bank 24, core to cfg_clk 8, cfg_clk to bank 8 | met | `make check-chains` on top_14 | d9e7265 |
+| Top cells, banks as macros | about 11,000 | 15,913 synthesized, 25,268 routed, 184 of them hold buffers from the ECO | over the estimate | top_16 | 047cea4 |
+| Setup at SS, every mode | 0 ps | bank +18.5 ps; top -26.0 ps (10 endpoints, fill_rid[4] to u_fill_router.beat_valid[0]; top_15 -13.8 ps in func, -43.6 ps in capture); flat -101.1 ps into the banks, -44.9 ps inside the top, +30.2 ps inside the banks | bank met, top open | signoff on bank_18, top_16; `make flat-timing` | e8cb1ed, 047cea4 |
+| Hold at SS and FF, every mode | 0 ps | bank +7.0 ps; top -11.8 ps in func at FF (5 endpoints), hold -36.7 ps and removal -33.0 ps in shift and capture on cfg_rst_n into its synchronizers, rst_n and trst_n met there (-44.6 ps in top_14); flat -28.0 ps in capture at FF | bank met, top open | signoff on bank_18, top_16; `make flat-timing` | e8cb1ed, 047cea4 |
+| Clock trees (own check), SS and FF | skew 111 ps, insertion 555 ps, banks and SRAM pins within 55.5 ps of the mean | bank skew 93.4 / 79.2 ps, insertion 370.8 ps, 2 SRAM pins 2.8 ps outside at SS; top bank registers within (-34.8 to +7.8 ps), SRAM pins within, skew 220.6 / 186.1 ps, insertion 733.0 / 516.0 ps | open | `make check-clock-tree` on bank_18, top_16 | 047cea4 |
+| SLVT share at each level | at most 28% | bank 6.1%, top 10.2% | met | `make check-cells` on bank_18, top_16 | 047cea4 |
+| Scan chains | 32 to 40, within 3% | 32 chains of 734 to 736 flops, 8 bank segments of 654 to 655 | met | `make check-chains` on bank_18, top_16 | 047cea4 |
+| Lockup latches at every crossing | all | 40: core to bank 24, core to cfg_clk 8, cfg_clk to bank 8 | met | `make check-chains` on top_16 | 047cea4 |
 | Scan shift through every chain, routed | passes | bank 8 of 8 (783 shift cycles), top 32 of 32 (864 shift cycles), zero delay, Icarus | met | `make gate-sim` on bank_18, top_14 | 7b8ca30 |
 | No control output unknown after reset | none | 15 of 15 known, Icarus, routed netlists | met | `make gate-sim` on bank_18, top_14 | 7b8ca30 |
-| Static IR drop, bank | 0.6% at the higher power | signoff passes at 67.5 mW; own 0.547% (VDD) and 0.574% (VSS) at 31.5 mW | met | signoff and `make ir-bank` on bank_18 | d9e7265 |
-| Static IR drop, top | 1.8% at the higher power | signoff 4.83% (VDD) and 5.08% (VSS) with banks at 67.5 mW (top_13; top_14's run left the banks' power out); own 2.257% and 2.371% at 140.7 mW (top_14) | open | signoff on top_13, `make ir-top` on top_14 | d9e7265 |
-| Routing, DRC, LVS | clean | bank clean (the ECO's rerouting converged in both rounds); top: 14 router markers at u_bank0's east edge and 3 shorts there | open at the top | signoff on bank_18, top_14 | d9e7265 |
+| Static IR drop, bank | 0.6% at the higher power | signoff passes at 67.5 mW; own 0.547% (VDD) and 0.574% (VSS) at 31.5 mW | met | signoff and `make ir-bank` on bank_18 | e8cb1ed |
+| Static IR drop, top | 1.8% at the higher power | signoff 4.83% (VDD) and 5.09% (VSS) at 287.0 mW with each bank at its own run's 67.5 mW; own 2.257% and 2.371% at 140.6 mW at the specification's SRAM figures | open | signoff and `make ir-top` on top_16 | 047cea4 |
+| Routing, DRC, LVS | clean | bank clean; top clean: the router at 0 violations, DRC on 252 windows and LVS without a short (top_15, top_16) | met | signoff on bank_18, top_16 | e8cb1ed, 047cea4 |
 | Murphi models | under 5 minutes each | 33 s and 215 s, no error | met | `make model` | 9f00182 |
 
 Every timing and power figure rests on the typical-only SRAM views, so it is
@@ -79,27 +78,38 @@ These are open at this revision. Each has its row in `signoff/pending`.
   routed, registers clocked earlier, a larger minimum input delay; see
   `runs/bank_15_input_path_trials.rst`). About 7,000 of the bank's 37,354
   cells are hold buffers.
-- The top's setup (-115.0 ps, top_14) is on input paths where its ECO
-  round put hold buffers that it had estimated without wires. The script
-  is fixed (split buffers only after the timing repair), but the fixed
-  round has not run on the top.
-- The top's hold and removal in shift and capture on `rst_n` into its
-  synchronizers (-31.3 ps and -44.6 ps) are cut in the flow mode of the
-  constraints as in func, so neither the flow's repair nor the ECO sees
-  them.
-- The top's register tree spreads 193.7 ps at SS once routed (limit
-  111 ps), with its latest leaf at 694.1 ps (limit 555 ps). That costs the
-  port registers' distance from the mean (103.4 ps, limit 55.6 ps).
-  Padding the early leaves after global routing was tried and dropped
-  (`runs/top_11_clock_plan.rst`).
-- The top's router leaves 14 violations and 3 shorts at u_bank0's east
-  edge, where a clock net and a signal net run over the bank's obstruction
-  at the channel (`runs/top_12_strap_halo.rst`); the ECO's rerouting left
-  them as it found them.
-- Static IR drop at the top is over its share (top_13, see the table).
-  top_14's sign-off IR item passed at 1.22%, but at a total power of
-  17.0 mW, below the banks' own 270 mW, so it did not count the banks; why
-  is not yet found, and that figure does not stand.
+- The top's setup (-26.0 ps) and hold (-11.8 ps at FF) after two ECO
+  rounds (top_16). The rounds' repair now reads parasitics estimated from
+  the global routes, since on wire-load models its hold buffers at the
+  input ports cost 103 ps once routed (top_15's first round); but the
+  second round's estimate (+30.5 ps) stood 56.5 ps above sign-off's
+  figure on the routed top (`runs/top_15_top_eco.rst`).
+- Hold and removal in shift and capture on `cfg_rst_n` into its
+  synchronizers (-36.7 ps and -33.0 ps). The flow mode of the constraints
+  now times every reset as data, as the test modes do, which closed them on
+  `rst_n` and `trst_n`; the hold of `cfg_rst_n` stays cut there, because
+  its synchronizer runs on the generated cfg_clk, whose removal the flow's
+  two-corner session reads 176 ps too pessimistic.
+- The top's register tree spreads 220.6 ps at SS once routed (limit
+  111 ps), with its latest leaf at 733.0 ps (limit 555 ps), and the port
+  registers stand up to 105.9 ps from the mean arrival (limit 55.6 ps).
+  The builder's tree clocks the strip's west third about 100 ps after its
+  middle already at the tree step; two of its options were tried on
+  top_13 and changed nothing. The ECO's clock slew buffer made the latest
+  register 38.9 ps later still; its limit is raised from 55 to 70 ps
+  since, not yet run. Padding the early leaves after global routing was
+  tried and dropped (`runs/top_11_clock_plan.rst`).
+- The top's router leftovers and LVS shorts at u_bank0's east edge are
+  gone: each bank's obstructed layers get no global routing capacity, and
+  the ECO routes the nets in violation again from new guides (top_15,
+  top_16).
+- Static IR drop at the top is over its share: 4.83% on VDD and 5.09% on
+  VSS in sign-off at 287.0 mW, 2.257% and 2.371% in the own analysis at
+  the specification's SRAM figures (top_16). The grid is not yet derived
+  from the share. top_14's sign-off had beside it no bank run that had
+  judged the bank's GDS (its levels item says so), and its power report
+  gave each bank 0 W, hence its IR pass at 17.0 mW; with bank_18's run
+  beside them, top_15 and top_16 count 67.5 mW for each bank.
 - Flat timing: the top's exception on the banks' `scan_in` pins now cuts
   the paths through the module pins in flat form, and the sdc items pass
   in every mode (ef636a6).
@@ -113,8 +123,8 @@ These are open at this revision. Each has its row in `signoff/pending`.
   changes, which read 28 ps of setup short once routed (bank_17), so the
   bank runs a second round with a 30 ps margin.
 - The stage has not yet run inside one whole `make signoff` from a clean
-  checkout: bank_17, bank_18 and top_14 were run by hand, the same script
-  and settings, on copies of clean_02's databases.
+  checkout: bank_17, bank_18, top_15 and top_16 were run by hand, the same
+  scripts and settings, on copies of clean_02's databases.
 - FastRoute takes the banks' M6 obstruction as a block of M7 while M7 is
   its top routing layer. The top's global routing step therefore names M8
   as the top layer with no capacity (see `runs/top_07_routing_over_banks.rst`).
@@ -152,7 +162,7 @@ with an empty HOME passed in 22 minutes on this machine, beside flow runs.
 | Target | Result |
 |---|---|
 | `make bank-final`, `make bank-views` | routed bank after its ECO stage (two rounds), with GDS, LEF and Liberty at the slow, typical and fast corners |
-| `make top-final` | routed top after its ECO stage (one round), with its GDS |
+| `make top-final` | routed top after its ECO stage (two rounds), with its GDS |
 | `make handoff` | both levels' database, GDS, netlist, SPEF, SDC of each mode, LEF and Liberty at SS, TT and FF, the chain lists, MBIST map and TAP instruction list and a manifest, each read back once, under `build/handoff` |
 | `make signoff` | everything above from a clean checkout, then `signoff run` at both levels (the bank's beside the top's flow) and the project's own checks; outside CI, about five hours with `NUM_CORES=8` |
 | `make checks` | the own checks alone: floorplan, chains, clock trees, cells, MBIST map, flat timing, IR at both powers, gate-level runs, planted failures |
