@@ -200,3 +200,25 @@ misses of tens of picoseconds, each listed in ``signoff/pending``.
   TT), the top's latest register already, which came 38.9 ps later still;
   the capture mode's port skew went from 111.4 ps (top_14) to 164.6 ps
   (top_15) and 157.3 ps (top_16). Not yet run.
+
+8 Hand-off views of bank_18 and top_16
+--------------------------------------
+
+``make handoff-files HANDOFF_BANK_RUN=bank_18 HANDOFF_TOP_RUN=top_16`` was
+run in top_16's trial folder (2 threads, 26 minutes beside sign-off). It
+wrote 30 files and the manifest. Its manifest names the commit as
+``047cea4 (work tree with uncommitted changes)``: ``make top-image`` had
+just rewritten the routed picture in the trial folder. Each view
+was read back by the tool that takes it::
+
+   read_views mpc_bank views: 9 passed, 0 failed
+   read_views mpc_bank timing_func: 5 passed, 0 failed      (and shift, capture, mbist)
+   read_views mpc_top views: 11 passed, 0 failed
+   read_views mpc_top timing_func: 6 passed, 0 failed       (and shift, capture, mbist)
+
+The read-back's timing run loads both corners in one session, so its
+figures are notes, not sign-off: it reads -177.1 ps of hold in capture on
+the top where sign-off, one corner at a time, reads -36.7 ps. The chain
+lists (8 bank chains, 32 top chains), the MBIST map (67 macros, fail bits 0
+to 66, 8 steps) and the TAP list (4 instructions, IR of 4 bits, IDCODE
+0x14D50001) were written from the same databases.

@@ -45,7 +45,7 @@ sources. Runs named bank_NN and top_NN are rows of `runs/README.rst`;
 | Requests per cycle, hits, two banks | at least 2.0 | 2.0 | met | bench `+test=workload` | 8a5754a |
 | Requests per cycle, hits, one bank | at least 1.0 | 1.0 | met | bench `+test=workload` | 8a5754a |
 | MBIST of 67 macros from the TAP, RTL | at most 50,000 cycles | 20,493 | met | bench `+test=mbist` | 8a5754a |
-| MBIST on the routed netlists | passes within 50,000 cycles | 20,493 cycles, no fail bit among 67 macros through the TAP and AXI4-Lite; a fault planted in u_bank2.u_data3 shows fail bit 35 alone through both | met | `make gate-sim` on bank_18, top_14 | 7b8ca30 |
+| MBIST on the routed netlists | passes within 50,000 cycles | 20,493 cycles, no fail bit among 67 macros through the TAP and AXI4-Lite; a fault planted in u_bank2.u_data3 shows fail bit 35 alone through both | met | `make gate-sim` on bank_18, top_16 | 047cea4 |
 | Coverage, lines and branches | at least 90% | bank 100% and 100%, top 100% and 100% | met | signoff on bank_18, top_16 | e8cb1ed, 047cea4 |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | bank 30/30 and 20/20, top 27/30 and 15/20 | met | signoff on bank_18, top_16 | e8cb1ed, 047cea4 |
 | Bank outline and utilization | 1:2 at 53%, at most 22,405 um2 | 211.68 x 105.84 um (22,404 um2), 54.4% routed | met (band 53 +- 3) | bank_18, `make check-cells` | d9e7265 |
@@ -58,8 +58,8 @@ sources. Runs named bank_NN and top_NN are rows of `runs/README.rst`;
 | SLVT share at each level | at most 28% | bank 6.1%, top 10.2% | met | `make check-cells` on bank_18, top_16 | 047cea4 |
 | Scan chains | 32 to 40, within 3% | 32 chains of 734 to 736 flops, 8 bank segments of 654 to 655 | met | `make check-chains` on bank_18, top_16 | 047cea4 |
 | Lockup latches at every crossing | all | 40: core to bank 24, core to cfg_clk 8, cfg_clk to bank 8 | met | `make check-chains` on top_16 | 047cea4 |
-| Scan shift through every chain, routed | passes | bank 8 of 8 (783 shift cycles), top 32 of 32 (864 shift cycles), zero delay, Icarus | met | `make gate-sim` on bank_18, top_14 | 7b8ca30 |
-| No control output unknown after reset | none | 15 of 15 known, Icarus, routed netlists | met | `make gate-sim` on bank_18, top_14 | 7b8ca30 |
+| Scan shift through every chain, routed | passes | bank 8 of 8 (783 shift cycles), top 32 of 32 (864 shift cycles), zero delay, Icarus | met | `make gate-sim` on bank_18, top_16 | 047cea4 |
+| No control output unknown after reset | none | 15 of 15 known, Icarus, routed netlists | met | `make gate-sim` on bank_18, top_16 | 047cea4 |
 | Static IR drop, bank | 0.6% at the higher power | signoff passes at 67.5 mW; own 0.547% (VDD) and 0.574% (VSS) at 31.5 mW | met | signoff and `make ir-bank` on bank_18 | e8cb1ed |
 | Static IR drop, top | 1.8% at the higher power | signoff 4.83% (VDD) and 5.09% (VSS) at 287.0 mW with each bank at its own run's 67.5 mW; own 2.257% and 2.371% at 140.6 mW at the specification's SRAM figures | open | signoff and `make ir-top` on top_16 | 047cea4 |
 | Routing, DRC, LVS | clean | bank clean; top clean: the router at 0 violations, DRC on 252 windows and LVS without a short (top_15, top_16) | met | signoff on bank_18, top_16 | e8cb1ed, 047cea4 |
