@@ -6,8 +6,8 @@ top_13, the routed top of the second clean rebuild, with bank_18's views.
 Each was run by hand in a trial folder under ``/var/cache`` on copies of
 clean_02's top databases, with the committed scripts of its commit and
 8 threads, as ``make top-final`` runs the stage. The global routing of
-top_13 is that of 256efea, before the block keep-out of section 1, and the
-ECO's rerouted nets that keep their guides follow it.
+top_13 is clean_02's, from before the block keep-out of section 1, and
+the ECO's rerouted nets that keep their guides follow it.
 
 =======  ==========================================  ==================
 Run      Scripts                                     Rounds
@@ -51,7 +51,8 @@ top_13 the two nets were routed straight over u_bank0 on M7 (376 um of
 guides for both).
 
 Result: the router ended at 0 violations in both rounds of top_15
-(343 after its first pass). Sign-off's routing and LVS checks find no
+(10,126 after the first pass of its first round; 343 in a stopped try of
+that round, whose figure the commit message of e8cb1ed gives). Sign-off's routing and LVS checks find no
 violation and no short on top_15, so their rows are removed. In top_16's
 first round the router stopped at 2 violations (net9184, an M6 short with
 u_bank1 and VDD, 1.1 um inside u_bank1's east edge): that net was one whose
@@ -94,8 +95,9 @@ Two registers sat on long clock nets whose other loads are leaf buffers:
 u_response_merge.lookup_resp_entry[22] on net11182 (driver wire11183 at
 (133, 157) um, five leaf buffers 110 um south) at 108.1 ps of slew at TT,
 where sign-off allows 60 ps, and u_fill_router.fill_arid[4] at 86.9 ps. The
-ECO's last pass now puts a buffer beside each register clock pin over 55 ps
-(``ECO_CLOCK_SLEW_LIMIT``). Sign-off's clock slew items pass on top_15.
+ECO's last pass now puts a buffer beside each register clock pin over
+``ECO_CLOCK_SLEW_LIMIT`` (55 ps in both runs, 70 ps since, see section 7).
+Sign-off's clock slew items pass on top_15 and top_16.
 
 4 Estimates of the repair's new nets
 ------------------------------------
@@ -134,9 +136,11 @@ along the strip, at SS in func, show the cause::
    routed     671   627   575   550   457   530   541   565   (top_13, mean ps)
 
 The west third, where the lookup and update ports' registers are, is
-clocked about 100 ps after the middle already at the tree step, and
-routing widens it. Two tree-step trials on top_13's placement (4 threads,
-12 minutes each) changed the builder's options: without
+clocked 60 to 110 ps after the rest of the strip already at the tree step,
+and routing widens it. The columns at 250 and 300 um also hold the TAP's
+tck registers, at about 110 ps, which pull their means down. Two tree-step
+trials on top_13's placement (3 threads, 16 minutes each) changed the
+builder's options: without
 ``-no_insertion_delay``, and with ``-balance_levels``. Both wrote the same
 database, equal to top_13's in these figures; the builder reports
 ``CTS-0132 -balance_levels is obsolete``, and with the banks, SRAMs and the

@@ -93,8 +93,8 @@ These are open at this revision. Each has its row in `signoff/pending`.
 - The top's register tree spreads 220.6 ps at SS once routed (limit
   111 ps), with its latest leaf at 733.0 ps (limit 555 ps), and the port
   registers stand up to 105.9 ps from the mean arrival (limit 55.6 ps).
-  The builder's tree clocks the strip's west third about 100 ps after its
-  middle already at the tree step; two of its options were tried on
+  The builder's tree clocks the strip's west third 60 to 110 ps after the
+  rest of the strip already at the tree step; two of its options were tried on
   top_13 and changed nothing. The ECO's clock slew buffer made the latest
   register 38.9 ps later still; its limit is raised from 55 to 70 ps
   since, not yet run. Padding the early leaves after global routing was
