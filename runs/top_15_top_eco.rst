@@ -143,9 +143,10 @@ trials on top_13's placement (3 threads, 16 minutes each) changed the
 builder's options: without
 ``-no_insertion_delay``, and with ``-balance_levels``. Both wrote the same
 database, equal to top_13's in these figures; the builder reports
-``CTS-0132 -balance_levels is obsolete``, and with the banks, SRAMs and the
-divider gate off its tree no sink has an insertion delay for the other
-option to change. The imbalance is the builder's tree itself (path depth 6
+``CTS-0132 -balance_levels is obsolete``. The other option acts on sinks
+with an insertion delay, and with the banks, SRAMs and the divider gate off
+the builder's tree none is left there, which would explain why it changed
+nothing; that was not checked further. The imbalance is the builder's tree itself (path depth 6
 to 7, 137 leaf buffers), and a trunk of the project's own for the strip is
 the next attempt. Not done in this revision.
 
