@@ -22,9 +22,10 @@ the banks signed off now pass. Every miss stands in `signoff/pending` with
 its figure and cause.
 
 bank_18, top_15 and top_16 come from the ECO stage that runs inside
-`bank-final` and `top-final`: two rounds each, run by hand with the
-committed scripts of their commits on copies of the clean rebuild's
-databases (clean_02: bank_14, top_13). A whole `make signoff` from a clean
+`bank-final` and `top-final`: bank_18 is the bank's second round (on
+bank_17, the first, on bank_14), and top_15 and top_16 are two rounds each
+on top_13. All were run by hand with the committed scripts of their
+commits on copies of the clean rebuild's databases (clean_02). A whole `make signoff` from a clean
 checkout with the stage has not yet been run. `FILL_ENGINES` is 2, the
 lowest value allowed, and the design is above its cell estimate (see the
 table).
