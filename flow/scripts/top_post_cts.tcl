@@ -124,6 +124,213 @@ foreach entry $bank_pins {
 }
 estimate_parasitics -placement
 
+# -----------------------------------------------------------------------------
+# Sinks in the channels
+# -----------------------------------------------------------------------------
+# The pins above the strip get a buffer of their own among them, driven from
+# the nearest row of the bank branch, padded once the tree is balanced.
+if {[llength $::channel_clock_pins]} {
+  set sum_x 0
+  set sum_y 0
+  foreach entry $::channel_clock_pins {
+    lassign [[$block findInst [lindex $entry 0]] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [llength $::channel_clock_pins]
+  set center_x [expr {$sum_x / $count}]
+  set center_y [expr {$sum_y / $count}]
+  set row_net ""
+  set row_distance 0
+  dict for {pin_y net} $row_nets {
+    lassign [[[$net getFirstOutput] getInst] getLocation] x y
+    set distance [expr {abs($x - $center_x) + abs($y - $center_y)}]
+    if {$row_net eq "" || $distance < $row_distance} {
+      set row_net $net
+      set row_distance $distance
+    }
+  }
+  set channel_net [clock_buffer channel_clock_buffer [expr {$center_x / double($dbu)}] \
+    [expr {$center_y / double($dbu)}] $row_net]
+  set channel_pins {}
+  foreach entry $::channel_clock_pins {
+    lassign $entry inst_name pin_name
+    [[$block findInst $inst_name] findITerm $pin_name] connect $channel_net
+    lappend channel_pins [get_pins $inst_name/$pin_name]
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Divider clock gate
+# -----------------------------------------------------------------------------
+# The gate is first hung on the leaf net of its nearest flop, which gives the
+# delay of the gate and the cfg_clk tree. It then moves up that flop's
+# branch until cfg_clk arrives no later than the flops, and is padded with
+# buffers. The upper nets of the tree have their drivers far from the gate,
+# so each step is measured with its wire.
+lassign $::clock_gate_pin gate_name gate_pin_name flops
+set gate     [$block findInst $gate_name]
+set gate_pin [$gate findITerm $gate_pin_name]
+lassign [$gate getLocation] gate_x gate_y
+set nearest ""
+set nearest_distance 0
+foreach flop_name $flops {
+  lassign [[$block findInst $flop_name] getLocation] x y
+  set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+  if {$nearest eq "" || $distance < $nearest_distance} {
+    set nearest [$block findInst $flop_name]
+    set nearest_distance $distance
+  }
+}
+set cfg_registers [all_registers -clock cfg_clk -edge_triggered -clock_pins]
+set gate_clock    [get_pins $gate_name/$gate_pin_name]
+
+set net [[$nearest findITerm CLK] getNet]
+while {1} {
+  $gate_pin connect $net
+  estimate_parasitics -placement
+  set driver [$net getFirstOutput]
+  if {[mean_arrival $cfg_registers] <= $register_arrival || $driver eq "NULL"} {
+    break
+  }
+  foreach iterm [[$driver getInst] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set net [$iterm getNet]
+    }
+  }
+}
+set gate_net [$net getName]
+
+# -----------------------------------------------------------------------------
+# Register tree balance
+# -----------------------------------------------------------------------------
+# The registers under one leaf buffer lie within 2 ps of each other, but
+# the builder's branches spread the strip's registers over 70 ps at SS
+# (top_17 trials). Each branch is padded at its input to meet the latest
+# branch beside it, from the leaves up, so that an imbalance is paid once
+# where it starts. Registers hung directly on a net with branches count as
+# one branch. The balance comes after the clock gate and the channel sinks
+# are hung, since their wires slow the nets that they join.
+proc tree_node {inst} {
+  expr {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && [$inst findITerm A] ne "NULL"
+        && [$inst getName] ne "bank_clk_root"}
+}
+
+set register_names {}
+foreach pin $registers {
+  dict set register_names [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] $pin
+}
+
+# Branches of each tree net, deepest nets first
+proc tree_branches {net depth} {
+  upvar register_names register_names
+  upvar nets nets
+  set buffers   {}
+  set flops     {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[tree_node $inst]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend buffers $inst
+        tree_branches $output [expr {$depth + 1}]
+      }
+    } elseif {[dict exists $register_names [$inst getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend flops [dict get $register_names [$inst getName]]
+    }
+  }
+  lappend nets [list $depth $net $buffers $flops]
+}
+
+proc branch_registers {inst} {
+  upvar register_names register_names
+  set pins {}
+  set pending [list [[$inst findITerm Y] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set sink [$iterm getInst]
+      if {[tree_node $sink]} {
+        set output [[$sink findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      } elseif {[dict exists $register_names [$sink getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend pins [dict get $register_names [$sink getName]]
+      }
+    }
+  }
+  return $pins
+}
+
+set balance_tolerance 10.0
+set balance_step      30.0
+set balance_added     0
+set port_net [[$block findBTerm [get_full_name [get_property [get_clocks core_clk] sources]]] getNet]
+for {set pass 0} {$pass < 2} {incr pass} {
+  set nets {}
+  tree_branches $port_net 0
+  set nets [lsort -integer -decreasing -index 0 $nets]
+  set depths [lsort -integer -decreasing -unique [lmap entry $nets {lindex $entry 0}]]
+  foreach depth $depths {
+    estimate_parasitics -placement
+    set pads {}
+    foreach entry $nets {
+      lassign $entry net_depth net buffers flops
+      if {$net_depth != $depth || [llength $buffers] + ([llength $flops] > 0) < 2} {
+        continue
+      }
+      set branches {}
+      foreach inst $buffers {
+        set branch_pins [branch_registers $inst]
+        if {[llength $branch_pins]} {
+          lappend branches [list [list [get_pins [$inst getName]/A]] [mean_arrival $branch_pins]]
+        }
+      }
+      if {[llength $flops]} {
+        lappend branches [list $flops [mean_arrival $flops]]
+      }
+      if {[llength $branches] < 2} {
+        continue
+      }
+      set latest [tcl::mathfunc::max {*}[lmap branch $branches {lindex $branch 1}]]
+      foreach branch $branches {
+        lassign $branch load_pins arrival
+        set count [expr {int(round(($latest - $arrival) / $balance_step))}]
+        if {$latest - $arrival > $balance_tolerance && $count > 0} {
+          lappend pads [list $load_pins $count]
+        }
+      }
+    }
+    foreach pad $pads {
+      lassign $pad load_pins count
+      set db_pin [sta::sta_to_db_pin [lindex $load_pins 0]]
+      lassign [$db_pin getAvgXY] found x y
+      for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -buffer_cell $::top_clock_buffer -load_pins $load_pins \
+          -buffer_name tree_balance_${pass}_${balance_added} \
+          -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        incr balance_added
+      }
+    }
+  }
+}
+estimate_parasitics -placement
+set arrivals [lmap pin $registers {get_property $pin arrival_max_rise}]
+utl::info FLW 944 [format "Register tree balanced with %d buffers: %.1f to %.1f ps at SS." \
+  $balance_added [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+set register_arrival [mean_arrival $registers]
+
+# -----------------------------------------------------------------------------
+# Latency targets
+# -----------------------------------------------------------------------------
 # The banks are padded to the latest, and the register tree is delayed at
 # its root until the bank registers, behind the bank's own insertion, meet
 # the top's. The insertion is the middle of the bank view's clock tree
@@ -176,47 +383,15 @@ foreach pin $pins {
 utl::info FLW 941 [format "Bank pins at %s ps with %.1f ps inside, flops at %.1f ps, after %d delay buffers." \
   [join $arrivals " "] $bank_insertion $register_arrival $added]
 
-# -----------------------------------------------------------------------------
-# Divider clock gate
-# -----------------------------------------------------------------------------
-# The gate is first hung on the leaf net of its nearest flop, which gives the
-# delay of the gate and the cfg_clk tree. It then moves up that flop's
-# branch until cfg_clk arrives no later than the flops, and is padded with
-# buffers. The upper nets of the tree have their drivers far from the gate,
-# so each step is measured with its wire.
-lassign $::clock_gate_pin gate_name gate_pin_name flops
-set gate     [$block findInst $gate_name]
-set gate_pin [$gate findITerm $gate_pin_name]
-lassign [$gate getLocation] gate_x gate_y
-set nearest ""
-set nearest_distance 0
-foreach flop_name $flops {
-  lassign [[$block findInst $flop_name] getLocation] x y
-  set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
-  if {$nearest eq "" || $distance < $nearest_distance} {
-    set nearest [$block findInst $flop_name]
-    set nearest_distance $distance
-  }
-}
-set cfg_registers [all_registers -clock cfg_clk -edge_triggered -clock_pins]
-set gate_clock    [get_pins $gate_name/$gate_pin_name]
 
-set net [[$nearest findITerm CLK] getNet]
-while {1} {
-  $gate_pin connect $net
-  estimate_parasitics -placement
-  set driver [$net getFirstOutput]
-  if {[mean_arrival $cfg_registers] <= $register_arrival || $driver eq "NULL"} {
-    break
-  }
-  foreach iterm [[$driver getInst] getITerms] {
-    if {[$iterm isInputSignal]} {
-      set net [$iterm getNet]
-    }
-  }
+if {[llength $::channel_clock_pins]} {
+  set added [delay_to_target [get_pins channel_clock_buffer/A] $channel_pins $register_arrival channel_clock_delay]
+  utl::info FLW 946 [format "%d clock pins above the strip at %.1f ps, after %d delay buffers." \
+    [llength $channel_pins] [mean_arrival $channel_pins] $added]
 }
+
 set added [delay_to_target $gate_clock $cfg_registers $register_arrival cfg_clk_delay]
 utl::info FLW 942 [format "Clock gate on %s, cfg_clk flops at %.1f ps, after %d delay buffers." \
-  [$net getName] [mean_arrival $cfg_registers] $added]
+  $gate_net [mean_arrival $cfg_registers] $added]
 
 source $::env(FLOW_SCRIPTS)/post_cts.tcl

@@ -46,6 +46,36 @@ foreach inst [$block getInsts] {
 }
 
 # -----------------------------------------------------------------------------
+# Sinks in the channels
+# -----------------------------------------------------------------------------
+# Two scan lockups between the north banks' chains stand in the channel
+# between the bank rows, 120 um above the strip. The builder's sink region
+# then took the whole bank column, its upper branch points moved to the
+# channels, and the strip's west third was clocked 60 to 110 ps late
+# (top_13). Every register tree sink above the strip comes off the tree and
+# is hung on the bank branch afterwards (top_post_cts.tcl).
+set strip_top 1e12
+foreach inst [$block getInsts] {
+  if {[$inst isBlock] && [[$inst getMaster] getName] in $::env(BANK_MASTERS)} {
+    set strip_top [expr {min($strip_top, [[$inst getBBox] yMin])}]
+  }
+}
+set clock_port [get_full_name [get_property [get_clocks core_clk] sources]]
+set ::channel_clock_pins {}
+foreach iterm [[[$block findBTerm $clock_port] getNet] getITerms] {
+  set inst [$iterm getInst]
+  if {[$inst isBlock] || ![$iterm isInputSignal]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  if {$y >= $strip_top} {
+    lappend ::channel_clock_pins [list [$inst getName] [[$iterm getMTerm] getName]]
+    $iterm disconnect
+  }
+}
+utl::info FLW 945 "Took [llength $::channel_clock_pins] clock pins above the strip off the clock tree."
+
+# -----------------------------------------------------------------------------
 # Divider clock gate
 # -----------------------------------------------------------------------------
 # The gate goes on the macro tree as well, which put cfg_clk 350 ps after
