@@ -892,6 +892,36 @@ checkerboard. On the first die estimate the array is 8 x 5 bumps, centred,
 top's grid reaches the banks' M6 straps through M7 via stacks, and the strip
 has its own straps down to the M1 rails.
 
+The top's grid above M6 is listed in the following table. The widths are
+the kit's largest on M7, M8 and M9, and the pitches are derived from the IR
+share in Section 10.3. Sheet resistances are 0.40 ohm a square on M7, M8
+and M9, and 0.38 on M6.
+
+=====  ==========  ========  =============  ====================  =====================
+Layer  Direction   Width     Pair pitch     Spacing in the pair   Layer taken
+=====  ==========  ========  =============  ====================  =====================
+M9     vertical    2.0 um    10 um          4.0 um, 2.0 um to     40%
+                                            the next pair
+M8     horizontal  2.0 um    8 um           2.0 um                50%
+M7     vertical    0.544 um  2.7 um         0.544 um              45 of 84 tracks in
+                                                                  5.4 um
+M6     horizontal  0.288 um  5.4 um         0.096 um              the banks' own pins
+=====  ==========  ========  =============  ====================  =====================
+
+Every bump column has its M9 pair at 3 um either side of the bump centre,
+so that the feed points under each 16 um pad lie on the bump's own net.
+pdngen allows a pair pitch of no less than twice a strap and its spacing,
+which with the bump pair 6 um apart gives at most five pairs in a bump
+pitch. M8 has no feed point, and a pair every 8 um puts at least one strap
+of each net across the 12 um feed line under every pad.
+
+M7 also carries the north banks' signals over the south banks, the only
+layer that the banks leave free. A signal wire stands at least 0.072 um
+from a strap, so each 0.544 um pair with its gap takes 22 tracks. Over a
+south bank 1,546 to 1,558 of the 3,308 M7 tracks stay free, 3.3 times the
+472 nets of the north bank above it. top_16 routed 227 of them over ``u_bank0``, at
+most 13 in any 5.4 um.
+
 10 Budgets
 ==========
 
@@ -1025,6 +1055,71 @@ The logic power comes from the activity of the sustained-workload run of the
 testbench and of the MBIST run. IR is analysed at both powers at each level,
 and the higher is held to the level's share. The sign-off IR check runs on
 the case that gives the higher power, and a project script runs the other.
+
+The top's grid is derived from its share as follows. The analysis draws
+each bank's power at the middle of each of the bank's 20 M6 pins of a net,
+so the drop that the top sees includes the way along those pins to the
+nearest M7 strap of the net. The drop at ``u_bank2`` is shared among the
+layers in the following table. Each group of layers was made ideal (its
+resistance divided by 10,000) in all 32 combinations, and a group's share
+is its mean effect over every order in which the groups can be taken, so
+the shares add up to the drop. The figures are VDD at the workload power of
+140.6 mW, from ``scripts/ir_drop.tcl`` on top_16's routed database with its
+own grid and with the grid rebuilt by this revision's ``top_pdn.tcl``.
+
+========================  ===================  ===================
+Layers                    top_16 grid          This grid
+========================  ===================  ===================
+M8 and M9 straps          3.99 mV (25%)        2.72 mV (28%)
+M7 straps                 2.63 mV (17%)        1.90 mV (19%)
+Vias V6 to V8             0.94 mV (6%)         1.05 mV (11%)
+Bank M6 pins              7.54 mV (48%)        3.31 mV (34%)
+Strip, M1 to M5           0.67 mV (4%)         0.79 mV (8%)
+Total                     15.78 mV             9.77 mV
+========================  ===================  ===================
+
+The share of 1.8% is 12.6 mV, and the grid is sized for about 15% below it.
+
+1. M8 and M9 carry the bump current across the die. Five M9 pairs in a bump
+   pitch instead of four, and M8 pairs every 8 um instead of 12.5 um, lower
+   their sheet resistance for each net from 2.5 to 2.0 ohm a square on M9
+   and to 1.6 on M8.
+2. M7 pairs every 2.7 um instead of 5.4 um halve M7's sheet resistance for
+   each net to 2.0 ohm a square, double the via stacks to the banks' pins,
+   and bring a strap of each net within 1.35 um of every pin middle. A
+   pitch of 1.8 um would leave 679 free tracks over a south bank, 1.4 times
+   the north bank's nets, too few.
+3. The banks' pins cannot be changed by the top, and their share falls with
+   the distance from a pin middle to the nearest M7 strap. A bank spreads
+   its current along its pins, which the analysis does not model, so this
+   share is pessimistic. The bank's own analysis feeds the pins along their
+   whole length.
+
+The grid's figures are listed in the following table. The placed figures
+come from top_16's placed database with the grid rebuilt, without a clock
+tree and with parasitics estimated from placement, and the routed figures
+from a copy of its routed database with the grid rebuilt and its extracted
+parasitics. The bank power is bank_18's own analysis power. The routed
+copy's signal wires are those of the old grid, which the analysis does not
+read. The new grid is not yet placed or routed around, and so has not been
+through the router, DRC or sign-off.
+
+========================  ==========  ==========  ==========  ==========
+Database and case         Power       VDD         VSS         Worst at
+========================  ==========  ==========  ==========  ==========
+top_16 routed, own grid   140.6 mW    2.257%      2.371%      u_bank2
+Placed, workload          135.5 mW    1.393%      1.514%      u_bank2
+Routed, workload          140.6 mW    1.396%      1.514%      u_bank2
+Routed, MBIST             129.2 mW    1.279%      1.386%      u_bank2
+Routed, banks at 67.5 mW  284.6 mW    2.986%      3.229%      u_bank2
+========================  ==========  ==========  ==========  ==========
+
+Sign-off counts every SRAM clock pin at the kit Liberty's 1.345 pJ an edge,
+which gives each bank 67.5 mW in its own sign-off run, 2.1 times its
+analysis power of 31.5 mW. At that bank power the grid reads the last row
+of the table in the project's analysis, over the share. The grid meets the
+share at the specification's power, and the sign-off IR item misses it
+only through the Liberty macro power.
 
 11 Verification
 ===============
