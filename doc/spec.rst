@@ -1065,7 +1065,7 @@ resistance divided by 10,000) in all 32 combinations, and a group's share
 is its mean effect over every order in which the groups can be taken, so
 the shares add up to the drop. The figures are VDD at the workload power of
 140.6 mW, from ``scripts/ir_drop.tcl`` on top_16's routed database with its
-own grid and with the grid rebuilt by this revision's ``top_pdn.tcl``.
+own grid and with the grid of Section 9.4 rebuilt in its place.
 
 ========================  ===================  ===================
 Layers                    top_16 grid          This grid
@@ -1118,8 +1118,9 @@ Sign-off counts every SRAM clock pin at the kit Liberty's 1.345 pJ an edge,
 which gives each bank 67.5 mW in its own sign-off run, 2.1 times its
 analysis power of 31.5 mW. At that bank power the grid reads the last row
 of the table in the project's analysis, over the share. The grid meets the
-share at the specification's power, and the sign-off IR item misses it
-only through the Liberty macro power.
+share at the specification's power, so the analysis puts the sign-off IR
+item's miss on the Liberty macro power alone. Sign-off has not yet been run
+on this grid.
 
 11 Verification
 ===============
