@@ -47,8 +47,13 @@ all: top-final
 # The top does the same (a repair-only round on top_13 estimated -15.7 ps
 # once its last buffers were in). Each round also routes again the nets
 # that its input's last detailed routing report names.
+# On the top, a session with the fast corner alone first times each round's
+# input and writes the edits that the two-corner round carries out (see
+# flow/scripts/eco_fast.tcl).
 BANK_ECO_SETUP_MARGINS = 0 30
 TOP_ECO_SETUP_MARGINS  = 0 30
+BANK_ECO_FAST          =
+TOP_ECO_FAST           = 1
 
 define eco_stage
 	if [ ! -f $(2)/6_eco.done ] || [ $(2)/5_route.odb -nt $(2)/6_eco.done ]; then \
@@ -58,7 +63,14 @@ define eco_stage
 	    cp $(2)/6_final.odb $(2)/6_eco_in.odb && cp $(2)/6_final.spef $(2)/6_eco_in.spef && \
 	    drc=$(3)/5_route_drc.rpt; [ $$round = 1 ] || drc=$(3)/6_eco_drc.rpt; \
 	    cp $$drc $(3)/6_eco_in_drc.rpt && \
-	    $(1) run ECO_SETUP_MARGIN=$$margin ECO_DRC_IN=$(3)/6_eco_in_drc.rpt \
+	    edits=; \
+	    if [ -n "$(5)" ]; then \
+	      edits=$(2)/6_eco_fast_$$round.tcl; \
+	      $(1) run CORNERS=fast ECO_FAST_EDITS=$$edits \
+	        RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_fast.tcl \
+	        RUN_LOG_NAME_STEM=6_eco_fast_$$round || exit 1; \
+	    fi; \
+	    $(1) run ECO_SETUP_MARGIN=$$margin ECO_DRC_IN=$(3)/6_eco_in_drc.rpt ECO_FAST_EDITS=$$edits \
 	      RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl \
 	      RUN_LOG_NAME_STEM=6_eco_$$round && \
 	    $(1) do-6_report || exit 1; \
@@ -90,7 +102,7 @@ bank-route:
 
 bank-final:
 	$(BANK) finish
-	$(call eco_stage,$(BANK),$(BANK_RESULTS),$(BANK_REPORTS),$(BANK_ECO_SETUP_MARGINS))
+	$(call eco_stage,$(BANK),$(BANK_RESULTS),$(BANK_REPORTS),$(BANK_ECO_SETUP_MARGINS),$(BANK_ECO_FAST))
 
 bank-eco: bank-final
 
@@ -145,7 +157,7 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
 
 top-final: top-route
 	$(TOP) finish
-	$(call eco_stage,$(TOP),$(TOP_RESULTS),$(TOP_REPORTS),$(TOP_ECO_SETUP_MARGINS))
+	$(call eco_stage,$(TOP),$(TOP_RESULTS),$(TOP_REPORTS),$(TOP_ECO_SETUP_MARGINS),$(TOP_ECO_FAST))
 
 top-eco: top-final
 

@@ -115,3 +115,8 @@ export FASTROUTE_TCL        = $(FLOW_SCRIPTS)/fastroute.tcl
 # -----------------------------------------------------------------------------
 # Buffer that takes the pins over the slew limit off a net (eco.tcl)
 export ECO_SPLIT_BUFFER = BUFx4f_ASAP7_75t_R
+
+# Delay cell of the fast-corner edits (eco_fast.tcl), the flow's own hold
+# buffer, and the hold slack in ps that those edits leave at the fast corner
+export ECO_HOLD_BUFFER      = BUFx2_ASAP7_75t_R
+export ECO_FAST_HOLD_MARGIN = 5

@@ -109,6 +109,12 @@ export KEEPOUT_MASTERS = mpc_bank
 # still (733.0 ps at SS in top_16, 694.1 ps in top_14).
 export ECO_CLOCK_SLEW_LIMIT = 70
 
+# Resets whose synchronizers get delay cells in the fast-corner session
+# (eco_fast.tcl). The flow's constraints cut cfg_rst_n's hold, which the
+# two-corner sessions misread, and sign-off's test modes found it missed by
+# up to 36.7 ps at SS (top_16).
+export ECO_RESET_PORTS = cfg_rst_n
+
 # -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------

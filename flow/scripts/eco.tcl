@@ -14,6 +14,7 @@
 # pins changed or moved lose their wires.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(FLOW_SCRIPTS)/eco_sizing.tcl
 read_db $::env(RESULTS_DIR)/6_eco_in.odb
 set block [ord::get_db_block]
 remove_fillers
@@ -86,12 +87,16 @@ foreach net $marked_nets {
 # -----------------------------------------------------------------------------
 # The flow mode leaves the scan controls free, so that hold repair sees the
 # shift paths. The port delays count from the mean clock arrival, as in the
-# tree step and in sign-off.
+# tree step and in sign-off. The parasitics are read before the constraints:
+# the SDC takes the register nearest the mean arrival as the ports'
+# reference when it is read, and without parasitics it took one 36 ps
+# early, so that every port path read 36 ps optimistic for setup (top_16:
+# the second round read +30.5 ps, sign-off -26.0 ps from fill_rid[4]).
+source $::env(LAYER_PARASITICS_FILE)
+read_spef $::env(RESULTS_DIR)/6_eco_in.spef
 set ::clock_tree_built 1
 read_sdc $::env(MPC_SDC_FILE)
 set_propagated_clock [all_clocks]
-source $::env(LAYER_PARASITICS_FILE)
-read_spef $::env(RESULTS_DIR)/6_eco_in.spef
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
@@ -153,74 +158,23 @@ foreach net [$block getNets] {
 # wire-load estimates in place of the extracted nets (bank_14: 1 slew
 # violation found of 15) or, with the routed parasitics, stops on a net
 # whose routes it cannot rebuild (RSZ-0074). The driver of each net with a
-# pin over its slew limit is therefore sized up, one drive step a round,
-# within its threshold voltage and outside the cells that the flow does not
-# use, and the extracted timing is read again after each round.
-proc slew_violators {} {
-  with_output_to_variable report {
-    report_check_types -max_slew -violators -no_line_splits
-  }
-  set pins {}
-  foreach line [split $report "\n"] {
-    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
-      lappend pins $name
-    }
-  }
-  return [lsort -unique $pins]
-}
-
-proc dont_use {name} {
-  foreach pattern $::env(DONT_USE_CELLS) {
-    if {[string match $pattern $name]} {
-      return 1
-    }
-  }
-  return 0
-}
-
+# pin over its slew limit is therefore sized up, one drive step a round
+# (eco_sizing.tcl: a larger cell in its threshold voltage, else the next
+# faster one), outside the cells that the flow does not use, and the
+# extracted timing is read again after each round.
 set eco_splits 0
 proc repair_slew_by_sizing {split} {
   for {set round 1} {$round <= 6} {incr round} {
     set resized 0
-    set drivers {}
-    foreach name [slew_violators] {
-      set pin [get_pins -quiet $name]
-      if {[llength $pin] == 0} {
-        continue
-      }
-      set net [get_nets -quiet -of_objects $pin]
-      foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-        lappend drivers [get_full_name [get_cells -of_objects $driver]]
-      }
-    }
-    foreach inst_name [lsort -unique $drivers] {
-      set inst [get_cells $inst_name]
-      set cell [get_property $inst ref_name]
-      regexp {_([A-Z]+)$} $cell -> flavor
-      set lib_cell [lindex [get_lib_cells */$cell] 0]
-      set area [get_property $lib_cell area]
-      set best {}
-      set best_area 0
-      if {![regexp {^(.*)x[0-9p]+(f?)_ASAP7_75t_[A-Z]+$} $cell -> base]} {
-        continue
-      }
-      foreach equiv [get_lib_cells -quiet */${base}x*_ASAP7_75t_$flavor] {
-        set candidate [get_name $equiv]
-        if {[dont_use $candidate] || ![sta::equiv_cells $lib_cell $equiv]} {
-          continue
-        }
-        set candidate_area [get_property $equiv area]
-        if {$candidate_area > $area && ($best eq {} || $candidate_area < $best_area)} {
-          set best $candidate
-          set best_area $candidate_area
-        }
-      }
-      if {$best ne {}} {
-        replace_cell $inst_name $best
+    set drivers [net_drivers [slew_violators]]
+    foreach inst_name $drivers {
+      set stronger [stronger_cell [get_property [get_cells $inst_name] ref_name]]
+      if {$stronger ne {}} {
+        replace_cell $inst_name $stronger
         incr resized
       }
     }
-    utl::info FLW 963 "Slew round $round: [llength [lsort -unique $drivers]] drivers, $resized sized up."
+    utl::info FLW 963 "Slew round $round: [llength $drivers] drivers, $resized sized up."
     if {$resized == 0} {
       break
     }
@@ -260,12 +214,19 @@ proc repair_slew_by_sizing {split} {
     }
   }
 
-  # Where the largest driver is not enough, the net's wire is the cause
-  # (bank_14: net7105, 42 loads over 30 um, 15 pins at up to 343.9 ps): a
-  # buffer at their centre takes the pins over the limit off the net. Clock
-  # nets are left to the tree's own buffers.
+  split_nets [slew_violators]
+}
+
+# Where the largest driver is not enough, the net's wire is the cause
+# (bank_14: net7105, 42 loads over 30 um, 15 pins at up to 343.9 ps): a
+# buffer halfway from the driver to the centre of the pins over the limit
+# takes them off the net. It stood at their centre until top_16, where a
+# net with one such load got its buffer beside that load, 176 um from the
+# driver (eco_slew_416052/A, 326.6 ps in sign-off). Clock nets are left to
+# the tree's own buffers.
+proc split_nets {pin_names} {
   set loads [dict create]
-  foreach name [slew_violators] {
+  foreach name $pin_names {
     set pin [get_pins -quiet $name]
     if {[llength $pin] == 0 || [get_property $pin direction] ne "input"} {
       continue
@@ -277,18 +238,25 @@ proc repair_slew_by_sizing {split} {
     dict lappend loads [get_full_name $net] $pin
   }
   set buffer_cell [lindex [get_lib_cells */$::env(ECO_SPLIT_BUFFER)] 0]
+  set dbu [$::block getDbUnitsPerMicron]
   dict for {net pins} $loads {
     set x 0.0
     set y 0.0
     foreach pin $pins {
-      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-      set box [$inst getBBox]
+      set box [[sta::sta_to_db_pin $pin] getBBox]
       set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
       set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
     }
-    set dbu [$::block getDbUnitsPerMicron]
-    set x [expr {$x / [llength $pins] / $dbu}]
-    set y [expr {$y / [llength $pins] / $dbu}]
+    set x [expr {$x / [llength $pins]}]
+    set y [expr {$y / [llength $pins]}]
+    set driver [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"]
+    if {[llength $driver] == 1} {
+      set box [[sta::sta_to_db_pin $driver] getBBox]
+      set x [expr {($x + ([$box xMin] + [$box xMax]) / 2.0) / 2.0}]
+      set y [expr {($y + ([$box yMin] + [$box yMax]) / 2.0) / 2.0}]
+    }
+    set x [expr {$x / $dbu}]
+    set y [expr {$y / $dbu}]
     set index [incr ::eco_splits]
     insert_buffer -buffer_cell $buffer_cell -net [get_nets $net] -load_pins $pins -location [list $x $y] \
       -buffer_name eco_slew_$index -net_name eco_slew_net_$index
@@ -300,17 +268,27 @@ proc repair_slew_by_sizing {split} {
 # -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
-# Slew first, then setup with the scan controls free, hold in func, hold
-# with the scan controls free, which adds the shift paths, then slew
-# again. Buffers that split a net go in only in the last pass, after the
-# timing repair (on top_14 they went in first, and the repair then
-# estimated its own hold buffers at input ports without wires: -115.0 ps
-# in sign-off from flush_ready to u_flush_stream.slot[66]).
+# Slew and setup by sizing alone on the extraction first. Then, on the
+# estimates, buffers for the slew misses that sizing left, the fast-corner
+# edits, setup with the scan controls free, hold in func, hold with the
+# scan controls free, which adds the shift paths, and slew again. Buffers
+# that split a net go in only once the estimates are read (on top_14 they
+# went in first, and the repair then estimated its own hold buffers at
+# input ports without wires: -115.0 ps in sign-off from flush_ready to
+# u_flush_stream.slot[66]).
 # ECO_SETUP_MARGIN is the round's setup margin (see the Makefile).
 if {[env_var_exists_and_non_empty ECO_SETUP_MARGIN]} {
   set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
 }
+
 repair_slew_by_sizing 0
+set extracted_slew_pins [slew_violators]
+
+# Setup is repaired first by sizing alone, on the extracted parasitics: a
+# resized cell keeps its nets, so the extraction stays valid. The estimates
+# below read the second round of top_16 35 to 57 ps optimistic.
+repair_timing_helper -setup -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
+report_slack "Sized on the extracted parasitics"
 
 # The timing repair reads parasitics estimated from the global routes, which
 # the incremental router extends to every net that the repair adds or
@@ -320,9 +298,32 @@ repair_slew_by_sizing 0
 # 104 um from their ports, the hold buffers put in there on wire-load
 # models cost 103 ps of setup once routed (first round of top_15 on top_13:
 # durable_seq[9] into u_durability_table.notice_high[9], estimated at
-# +0.9 ps). The sizing above and the report before it read the extraction.
+# +0.9 ps). The sizing above and the reports before it read the extraction.
 estimate_parasitics -global_routing
 report_slack "Estimated from the global routes"
+
+# The pins that no drive step brought under the slew limit on the
+# extraction, which the estimates may read as met, get their buffers now.
+split_nets $extracted_slew_pins
+
+# Edits of the fast-corner session (eco_fast.tcl), which this session cannot
+# time: delay cells on the reset synchronizers and at the remaining hold
+# misses, and drivers sized for the fast corner's slew. The resets' setup
+# and recovery stay timed here at both corners. The edits go in only once
+# the estimates are read: a buffer inserted before them stopped
+# estimate_parasitics (EST-0005).
+if {[env_var_exists_and_non_empty ECO_FAST_EDITS]} {
+  source $::env(ECO_FAST_EDITS)
+  if {[env_var_exists_and_non_empty ECO_RESET_PORTS]} {
+    foreach port $::env(ECO_RESET_PORTS) {
+      set worst [lindex [find_timing_paths -from [get_ports $port] -path_delay max -sort_by_slack] 0]
+      utl::info FLW 974 [format "Reset %s after the fast-corner edits: setup and recovery slack %.1f ps." \
+        $port [get_property $worst slack]]
+    }
+  }
+  report_slack "Fast-corner edits"
+}
+
 # Setup is repaired with the scan controls free, which adds to func the
 # test modes' reset paths (top_15: recovery -43.1 ps in capture from rst_n
 # into the reset tree, after the first round's hold buffers on rst_n).
