@@ -410,7 +410,7 @@ dict for {name inst} $neighbours {
   }
 }
 utl::info FLW 962 "$changed nets changed, [llength $changed_insts] cells new, resized or moved; $changed nets and $freed nets of [dict size $neighbours] abutting cells lose their wires."
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 if {[env_var_exists_and_non_empty ECO_GRT_TOP_LAYER]} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
