@@ -59,6 +59,7 @@ top_13   08:48, bank_14     443.36 x 277.68  6 routed     -16.1     -32       -9
 top_14   08:48, bank_17     443.36 x 277.68  6 ECO 1      -115.0    -9,147    -31.3     -         14       -           -      25,774
 top_15   08:48, bank_18     443.36 x 277.68  6 ECO 2      -43.6     -95       -27.5     -         0        3,323       -      25,833
 top_16   08:48, bank_18     443.36 x 277.68  6 ECO 2      -26.0     -59       -36.7     -         0        3,281       -      25,268
+top_17   08:48, bank_18     443.36 x 277.68  6 routed     -62.4     -2,061    -41.0     103       27        -           -      -
 =======  =================  ===============  ===========  ========  ========  ========  ========  =======  ==========  =====  ======
 
 FE is FILL_ENGINES, and the RTL column gives the time of the newest source
@@ -92,7 +93,10 @@ flow's parasitics. bank_17, bank_18 and top_14 are rounds of the ECO stage
 on the routed database (``6 ECO``), read by sign-off: bank_17 on bank_14,
 bank_18 on bank_17 with a 30 ps setup margin, top_14 on top_13 with
 bank_17's views and signed off with bank_18's, top_15 and top_16 on top_13
-with bank_18's views in two rounds each (``top_15_top_eco.rst``). Their DRC
+with bank_18's views in two rounds each (``top_15_top_eco.rst``). top_17
+is top_13's placement built again from the tree step, read by sign-off's
+slack, clocks and electrical checks before any ECO round
+(``top_17_clock_tree.rst``). Their DRC
 column is the router's count after the ECO's rerouting, their TNS the sum
 of the setup misses that sign-off reports at SS in func, their WNS the
 worst setup or recovery miss of any mode at SS, and their hold the worst
@@ -153,6 +157,9 @@ Record                                  Decision
                                         violation routed again, resets timed in the flow,
                                         repair on the global routes' parasitics; routing
                                         and LVS clean (top_15, top_16)
+``top_17_clock_tree.rst``               Top clock tree: sinks above the strip off the
+                                        builder's tree, branches balanced; port skew
+                                        passes (top_17)
 ======================================  =====================================================
 
 3 Pictures

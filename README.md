@@ -21,6 +21,21 @@ clock arrival and its IR share. Its routing, DRC, LVS and the check that
 the banks signed off now pass. Every miss stands in `signoff/pending` with
 its figure and cause.
 
+Three changes since top_16 have not yet been through a whole top run:
+
+- The strip's clock tree (b472988). On top_17, top_13's placement built
+  again from the tree step, sign-off's port skew passes for the first time
+  (53.0 ps at SS against 55.6 ps, top_16 105.9 ps), read before any ECO
+  round. One channel lockup breaks the clock slew limit there, and the ECO
+  stage stopped on top_17 with a crash in `insert_buffer`
+  (`runs/top_17_clock_tree.rst`).
+- The ECO stage's new order and fast-corner edits (7f315c4). One round of it
+  on top_16 passed every slack item in sign-off (setup +11.4 ps, hold
+  +5.2 ps, `cfg_rst_n` met) and left 16 slew pins at FF.
+- The top grid derived from its IR share (7cc4f80, specification sections
+  9.4 and 10.3). The project's analysis reads 1.396% and 1.514% at 140.6 mW
+  on top_16's database with the grid rebuilt; it has not yet been routed.
+
 bank_18, top_15 and top_16 come from the ECO stage that runs inside
 `bank-final` and `top-final`: bank_18 is the bank's second round (on
 bank_17, the first, on bank_14), and top_15 and top_16 are two rounds each
