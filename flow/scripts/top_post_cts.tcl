@@ -127,8 +127,9 @@ estimate_parasitics -placement
 # -----------------------------------------------------------------------------
 # Sinks in the channels
 # -----------------------------------------------------------------------------
-# The pins above the strip get a buffer of their own among them, driven from
-# the nearest row of the bank branch, padded once the tree is balanced.
+# The pins between the bank rows get a buffer of their own among them,
+# driven from the nearest row of the bank branch, padded once the tree is
+# balanced.
 if {[llength $::channel_clock_pins]} {
   set sum_x 0
   set sum_y 0
@@ -386,8 +387,8 @@ utl::info FLW 941 [format "Bank pins at %s ps with %.1f ps inside, flops at %.1f
 
 if {[llength $::channel_clock_pins]} {
   set added [delay_to_target [get_pins channel_clock_buffer/A] $channel_pins $register_arrival channel_clock_delay]
-  utl::info FLW 946 [format "%d clock pins above the strip at %.1f ps, after %d delay buffers." \
-    [llength $channel_pins] [mean_arrival $channel_pins] $added]
+  utl::info FLW 946 [format "%d clock pins between the bank rows at %.1f ps, after %d delay buffers." \
+    [llength $::channel_clock_pins] [mean_arrival $channel_pins] $added]
 }
 
 set added [delay_to_target $gate_clock $cfg_registers $register_arrival cfg_clk_delay]

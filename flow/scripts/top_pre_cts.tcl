@@ -52,12 +52,23 @@ foreach inst [$block getInsts] {
 # between the bank rows, 120 um above the strip. The builder's sink region
 # then took the whole bank column, its upper branch points moved to the
 # channels, and the strip's west third was clocked 60 to 110 ps late
-# (top_13). Every register tree sink above the strip comes off the tree and
-# is hung on the bank branch afterwards (top_post_cts.tcl).
+# (top_13). Every register tree sink in the channel between the bank rows,
+# at or above the south banks' top edge, comes off the tree and is hung on
+# the bank branch afterwards (top_post_cts.tcl). A sink at the foot of the
+# channel between the south banks stays on the tree: taken off with the
+# others, scan_lockup_6, 0.5 um above the strip, hung 185 um from its
+# buffer at 235.8 ps of slew at TT (top_17).
 set strip_top 1e12
 foreach inst [$block getInsts] {
   if {[$inst isBlock] && [[$inst getMaster] getName] in $::env(BANK_MASTERS)} {
     set strip_top [expr {min($strip_top, [[$inst getBBox] yMin])}]
+  }
+}
+set south_top 0
+foreach inst [$block getInsts] {
+  if {[$inst isBlock] && [[$inst getMaster] getName] in $::env(BANK_MASTERS) \
+        && [[$inst getBBox] yMin] == $strip_top} {
+    set south_top [expr {max($south_top, [[$inst getBBox] yMax])}]
   }
 }
 set clock_port [get_full_name [get_property [get_clocks core_clk] sources]]
@@ -68,12 +79,12 @@ foreach iterm [[[$block findBTerm $clock_port] getNet] getITerms] {
     continue
   }
   lassign [$inst getLocation] x y
-  if {$y >= $strip_top} {
+  if {$y >= $south_top} {
     lappend ::channel_clock_pins [list [$inst getName] [[$iterm getMTerm] getName]]
     $iterm disconnect
   }
 }
-utl::info FLW 945 "Took [llength $::channel_clock_pins] clock pins above the strip off the clock tree."
+utl::info FLW 945 "Took [llength $::channel_clock_pins] clock pins between the bank rows off the clock tree."
 
 # -----------------------------------------------------------------------------
 # Divider clock gate
