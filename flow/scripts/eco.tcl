@@ -217,46 +217,13 @@ proc repair_slew_by_sizing {split} {
   split_nets [slew_violators]
 }
 
-# Where the largest driver is not enough, the net's wire is the cause
-# (bank_14: net7105, 42 loads over 30 um, 15 pins at up to 343.9 ps): a
-# buffer halfway from the driver to the centre of the pins over the limit
-# takes them off the net. It stood at their centre until top_16, where a
-# net with one such load got its buffer beside that load, 176 um from the
-# driver (eco_slew_416052/A, 326.6 ps in sign-off). Clock nets are left to
-# the tree's own buffers.
+# Where the largest driver is not enough, the net's wire is the cause: a
+# buffer takes the pins over the limit off the net (split_plan in
+# eco_sizing.tcl).
 proc split_nets {pin_names} {
-  set loads [dict create]
-  foreach name $pin_names {
-    set pin [get_pins -quiet $name]
-    if {[llength $pin] == 0 || [get_property $pin direction] ne "input"} {
-      continue
-    }
-    set net [get_nets -of_objects $pin]
-    if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
-      continue
-    }
-    dict lappend loads [get_full_name $net] $pin
-  }
   set buffer_cell [lindex [get_lib_cells */$::env(ECO_SPLIT_BUFFER)] 0]
-  set dbu [$::block getDbUnitsPerMicron]
-  dict for {net pins} $loads {
-    set x 0.0
-    set y 0.0
-    foreach pin $pins {
-      set box [[sta::sta_to_db_pin $pin] getBBox]
-      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
-      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
-    }
-    set x [expr {$x / [llength $pins]}]
-    set y [expr {$y / [llength $pins]}]
-    set driver [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"]
-    if {[llength $driver] == 1} {
-      set box [[sta::sta_to_db_pin $driver] getBBox]
-      set x [expr {($x + ([$box xMin] + [$box xMax]) / 2.0) / 2.0}]
-      set y [expr {($y + ([$box yMin] + [$box yMax]) / 2.0) / 2.0}]
-    }
-    set x [expr {$x / $dbu}]
-    set y [expr {$y / $dbu}]
+  foreach split [split_plan $pin_names] {
+    lassign $split net pins x y
     set index [incr ::eco_splits]
     insert_buffer -buffer_cell $buffer_cell -net [get_nets $net] -load_pins $pins -location [list $x $y] \
       -buffer_name eco_slew_$index -net_name eco_slew_net_$index
@@ -308,7 +275,7 @@ split_nets $extracted_slew_pins
 
 # Edits of the fast-corner session (eco_fast.tcl), which this session cannot
 # time: delay cells on the reset synchronizers and at the remaining hold
-# misses, and drivers sized for the fast corner's slew. The resets' setup
+# misses, and split buffers for the fast corner's slew. The resets' setup
 # and recovery stay timed here at both corners. The edits go in only once
 # the estimates are read: a buffer inserted before them stopped
 # estimate_parasitics (EST-0005).

@@ -140,20 +140,19 @@ for {set round 1} {$round <= 3} {incr round} {
 # -----------------------------------------------------------------------------
 # Slew
 # -----------------------------------------------------------------------------
-for {set round 1} {$round <= 4} {incr round} {
-  set drivers [net_drivers [slew_violators]]
-  set resized 0
-  foreach inst_name $drivers {
-    set stronger [stronger_cell [get_property [get_cells $inst_name] ref_name]]
-    if {$stronger ne {}} {
-      edit [list replace_cell $inst_name $stronger]
-      incr resized
-    }
-  }
-  utl::info FLW 972 "Fast slew round $round: [llength $drivers] drivers, $resized sized up."
-  if {$resized == 0} {
-    break
-  }
+# Pins over the limit at the fast corner are split off their nets. Sizing
+# the driver did not hold: in the first round on top_16, place10091 went
+# from BUFx10 to BUFx12, read clean here, and once its 72-load net was
+# routed again its far pins read 324.1 ps in sign-off (_17834_/B).
+set split_cell $::env(ECO_SPLIT_BUFFER)
+set splits 0
+foreach split [split_plan [slew_violators]] {
+  lassign $split net pins x y
+  set index [incr splits]
+  edit [format "insert_buffer -buffer_cell %s -load_pins \[get_pins %s\] -location {%.3f %.3f} -buffer_name eco_fast_slew_%d -net_name eco_fast_slew_net_%d" \
+    $split_cell [list [pin_names $pins]] $x $y $index $index]
+  utl::info FLW 972 [format "Net %s: a buffer at (%.1f, %.1f) um drives %d pins over the fast slew limit." \
+    $net $x $y [llength $pins]]
 }
 
 close $edits

@@ -81,3 +81,46 @@ proc net_drivers {pin_names} {
   }
   return [lsort -unique $drivers]
 }
+
+# Where the largest driver is not enough, the net's wire is the cause
+# (bank_14: net7105, 42 loads over 30 um, 15 pins at up to 343.9 ps). A
+# buffer halfway from the driver to the centre of the pins over the limit
+# takes them off the net: {net pins x y} for each net, in microns. It stood
+# at their centre until top_16, where a net with one such load got its
+# buffer beside that load, 176 um from the driver (eco_slew_416052/A,
+# 326.6 ps in sign-off). Clock nets are left to the tree's own buffers.
+proc split_plan {pin_names} {
+  set loads [dict create]
+  foreach name $pin_names {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 0 || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+      continue
+    }
+    dict lappend loads [get_full_name $net] $pin
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set plan {}
+  dict for {net pins} $loads {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      set box [[sta::sta_to_db_pin $pin] getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set x [expr {$x / [llength $pins]}]
+    set y [expr {$y / [llength $pins]}]
+    set driver [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"]
+    if {[llength $driver] == 1} {
+      set box [[sta::sta_to_db_pin $driver] getBBox]
+      set x [expr {($x + ([$box xMin] + [$box xMax]) / 2.0) / 2.0}]
+      set y [expr {($y + ([$box yMin] + [$box yMax]) / 2.0) / 2.0}]
+    }
+    lappend plan [list $net $pins [expr {$x / $dbu}] [expr {$y / $dbu}]]
+  }
+  return $plan
+}
