@@ -116,6 +116,10 @@ export FASTROUTE_TCL        = $(FLOW_SCRIPTS)/fastroute.tcl
 # Buffer that takes the pins over the slew limit off a net (eco.tcl)
 export ECO_SPLIT_BUFFER = BUFx4f_ASAP7_75t_R
 
+# Distance in um that an ECO buffer keeps from each macro and bank, beyond
+# the 1 um by which the rows stop short of them (eco_sizing.tcl)
+export ECO_MACRO_CLEARANCE = 2.0
+
 # Delay cell of the fast-corner edits (eco_fast.tcl), the flow's own hold
 # buffer, and the hold slack in ps that those edits leave at the fast corner
 export ECO_HOLD_BUFFER      = BUFx2_ASAP7_75t_R

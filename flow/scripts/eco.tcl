@@ -19,6 +19,13 @@ read_db $::env(RESULTS_DIR)/6_eco_in.odb
 set block [ord::get_db_block]
 remove_fillers
 
+# insert_buffer legalizes each new cell on the detailed placer's grid, which
+# exists only once the placer has run in the session. Without it the first
+# split buffer stopped the session with signal 8 in the placer
+# (Opendp::pointOffMacro, first round on top_17). The routed placement is
+# legal, so this run moves no cell.
+detailed_placement
+
 # -----------------------------------------------------------------------------
 # Incremental global routing
 # -----------------------------------------------------------------------------
@@ -225,10 +232,10 @@ proc split_nets {pin_names} {
   foreach split [split_plan $pin_names] {
     lassign $split net pins x y
     set index [incr ::eco_splits]
+    utl::info FLW 964 [format "Net %s: a buffer at (%.1f, %.1f) um takes %d pins over the slew limit." \
+      $net $x $y [llength $pins]]
     insert_buffer -buffer_cell $buffer_cell -net [get_nets $net] -load_pins $pins -location [list $x $y] \
       -buffer_name eco_slew_$index -net_name eco_slew_net_$index
-    utl::info FLW 964 [format "Net %s: a buffer at (%.1f, %.1f) um drives %d pins over the slew limit." \
-      $net $x $y [llength $pins]]
   }
 }
 

@@ -49,7 +49,7 @@ proc location {pins} {
     set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
   }
   set count [llength $pins]
-  return [format "%.3f %.3f" [expr {$x / $count / $::dbu}] [expr {$y / $count / $::dbu}]]
+  return [format "%.3f %.3f" {*}[off_macros [expr {$x / $count / $::dbu}] [expr {$y / $count / $::dbu}]]]
 }
 
 proc pin_names {pins} {

@@ -120,7 +120,70 @@ proc split_plan {pin_names} {
       set x [expr {($x + ([$box xMin] + [$box xMax]) / 2.0) / 2.0}]
       set y [expr {($y + ([$box yMin] + [$box yMax]) / 2.0) / 2.0}]
     }
-    lappend plan [list $net $pins [expr {$x / $dbu}] [expr {$y / $dbu}]]
+    set planned [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
+    lassign [off_macros {*}$planned] x y
+    if {[lindex $planned 0] != $x || [lindex $planned 1] != $y} {
+      utl::info FLW 975 [format "Net %s: the split point (%.1f, %.1f) um lies over a macro; moved to (%.1f, %.1f) um." \
+        $net {*}$planned $x $y]
+    }
+    lappend plan [list $net $pins $x $y]
   }
   return $plan
+}
+
+# A point in microns moved out of every macro and bank, with a margin of
+# ECO_MACRO_CLEARANCE, to the nearest side that lies inside the core. A
+# split point halfway from a strip driver to a north bank's pins falls on a
+# south bank, and a delay cell at the centre of its macro pins falls inside
+# the macro's outline (first round on top_17: 9 split and 5 delay cell
+# points). The placer would otherwise move each such cell to the nearest
+# free row on its own.
+proc off_macros {x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set clearance $::env(ECO_MACRO_CLEARANCE)
+  set core_box [list [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
+    [expr {[$core xMax] / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] / double($dbu) - $clearance}] \
+        [expr {[$box yMin] / double($dbu) - $clearance}] \
+        [expr {[$box xMax] / double($dbu) + $clearance}] \
+        [expr {[$box yMax] / double($dbu) + $clearance}]]
+    }
+  }
+  # A point moved out of one macro may land in the clearance of another
+  # (the channels are 12 um wide), so the search repeats a few times.
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set moved 0
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} {
+        continue
+      }
+      set best {}
+      foreach candidate [list [list $x0 $y] [list $x1 $y] [list $x $y0] [list $x $y1]] {
+        lassign $candidate cx cy
+        lassign $core_box c0 d0 c1 d1
+        if {$cx < $c0 || $cx > $c1 || $cy < $d0 || $cy > $d1} {
+          continue
+        }
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$best eq {} || $distance < [lindex $best 0]} {
+          set best [list $distance $cx $cy]
+        }
+      }
+      if {$best ne {}} {
+        lassign $best distance x y
+        set moved 1
+      }
+    }
+    if {!$moved} {
+      break
+    }
+  }
+  return [list $x $y]
 }
