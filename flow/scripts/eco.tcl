@@ -165,15 +165,15 @@ foreach net [$block getNets] {
 # wire-load estimates in place of the extracted nets (bank_14: 1 slew
 # violation found of 15) or, with the routed parasitics, stops on a net
 # whose routes it cannot rebuild (RSZ-0074). The driver of each net with a
-# pin over its slew limit is therefore sized up, one drive step a round
-# (eco_sizing.tcl: a larger cell in its threshold voltage, else the next
-# faster one), outside the cells that the flow does not use, and the
-# extracted timing is read again after each round.
+# pin over its slew or capacitance limit is therefore sized up, one drive
+# step a round (eco_sizing.tcl: a larger cell in its threshold voltage,
+# else the next faster one), outside the cells that the flow does not use,
+# and the extracted timing is read again after each round.
 set eco_splits 0
 proc repair_slew_by_sizing {split} {
   for {set round 1} {$round <= 6} {incr round} {
     set resized 0
-    set drivers [net_drivers [slew_violators]]
+    set drivers [net_drivers [concat [slew_violators] [capacitance_violator]]]
     foreach inst_name $drivers {
       set stronger [stronger_cell [get_property [get_cells $inst_name] ref_name]]
       if {$stronger ne {}} {
@@ -181,7 +181,7 @@ proc repair_slew_by_sizing {split} {
         incr resized
       }
     }
-    utl::info FLW 963 "Slew round $round: [llength $drivers] drivers, $resized sized up."
+    utl::info FLW 963 "Slew and capacitance round $round: [llength $drivers] drivers, $resized sized up."
     if {$resized == 0} {
       break
     }
@@ -222,6 +222,12 @@ proc repair_slew_by_sizing {split} {
   }
 
   split_nets [slew_violators]
+  for {set count 0} {$count < 10} {incr count} {
+    set pin [capacitance_violator]
+    if {$pin eq {} || ![buffer_driver $pin]} {
+      break
+    }
+  }
 }
 
 # Where the largest driver is not enough, the net's wire is the cause: a
@@ -237,6 +243,31 @@ proc split_nets {pin_names} {
     insert_buffer -buffer_cell $buffer_cell -net [get_nets $net] -load_pins $pins -location [list $x $y] \
       -buffer_name eco_slew_$index -net_name eco_slew_net_$index
   }
+}
+
+# A driver over its capacitance limit that no larger cell exists for
+# (top_19: AOI21x1 into 121 um of wire to u_bank2/req_word[1]) gets a buffer
+# beside it that takes its whole net.
+proc buffer_driver {pin_name} {
+  set pin [get_pins -quiet $pin_name]
+  if {[llength $pin] == 0 || [get_property $pin direction] ne "output"} {
+    return 0
+  }
+  set net [get_nets -of_objects $pin]
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  if {[llength $loads] == 0} {
+    return 0
+  }
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  set dbu [$::block getDbUnitsPerMicron]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set index [incr ::eco_splits]
+  utl::info FLW 976 [format "Pin %s over its capacitance limit: a buffer at (%.1f, %.1f) um takes its %d loads." \
+    $pin_name $x $y [llength $loads]]
+  insert_buffer -buffer_cell [lindex [get_lib_cells */$::env(ECO_SPLIT_BUFFER)] 0] -net $net -load_pins $loads \
+    -location [list $x $y] -buffer_name eco_load_$index -net_name eco_load_net_$index
+  return 1
 }
 
 # -----------------------------------------------------------------------------
@@ -257,6 +288,7 @@ if {[env_var_exists_and_non_empty ECO_SETUP_MARGIN]} {
 
 repair_slew_by_sizing 0
 set extracted_slew_pins [slew_violators]
+set extracted_capacitance_pin [capacitance_violator]
 
 # Setup is repaired first by sizing alone, on the extracted parasitics: a
 # resized cell keeps its nets, so the extraction stays valid. The estimates
@@ -279,6 +311,9 @@ report_slack "Estimated from the global routes"
 # The pins that no drive step brought under the slew limit on the
 # extraction, which the estimates may read as met, get their buffers now.
 split_nets $extracted_slew_pins
+if {$extracted_capacitance_pin ne {}} {
+  buffer_driver $extracted_capacitance_pin
+}
 
 # Edits of the fast-corner session (eco_fast.tcl), which this session cannot
 # time: delay cells on the reset synchronizers and at the remaining hold

@@ -16,6 +16,22 @@ proc slew_violators {} {
   return [lsort -unique $pins]
 }
 
+# The pin furthest over its capacitance limit. The timer lists no
+# capacitance violators although it reports the worst slack (top_19:
+# _17646_/Y at 23.98 fF against 23.04 fF), so one pin is taken a round.
+proc capacitance_violator {} {
+  if {[sta::max_capacitance_check_slack] >= 0} {
+    return {}
+  }
+  with_output_to_variable report {
+    report_check_types -max_capacitance -verbose
+  }
+  if {[regexp {Pin (\S+) } $report -> name]} {
+    return [list $name]
+  }
+  return {}
+}
+
 proc dont_use {name} {
   foreach pattern $::env(DONT_USE_CELLS) {
     if {[string match $pattern $name]} {
