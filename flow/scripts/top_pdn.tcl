@@ -45,16 +45,16 @@ set offset_y [expr {$first_y - 3.0 - $core_ly}]
 # -----------------------------------------------------------------------------
 # Core grid
 # -----------------------------------------------------------------------------
-# M7 pairs every 2.7 um put a strap of each net within 1.35 um of the middle
-# of every M6 pin of a bank, where the IR analysis draws the bank's current.
-# They take 45 of the 84 M7 tracks in each 5.4 um, which leaves about 1,550
-# tracks over a south bank, 3.3 times the 472 nets of the north bank above it.
+# M7 pairs every 5.4 um cross every M6 pair of a bank and take 19 of the
+# 84 M7 tracks in each 5.4 um. At 2.7 um they took 45, and three nets that
+# run straight up from the strip to a north bank's pins found no vertical
+# track over the south bank (top_18: 502 overflows at global routing).
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 2.7 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width $strap -spacing 2.0 -pitch $row_pitch \
   -offset [expr {fmod($offset_y, $row_pitch)}] -starts_with POWER
 add_pdn_stripe -grid core -layer M9 -width $strap -spacing [expr {$column_pitch - 6.0 - $strap}] \
