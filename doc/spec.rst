@@ -903,7 +903,7 @@ Layer  Direction   Width     Pair pitch     Spacing in the pair   Layer taken
 M9     vertical    2.0 um    10 um          4.0 um, 2.0 um to     40%
                                             the next pair
 M8     horizontal  2.0 um    8 um           2.0 um                50%
-M7     vertical    0.544 um  2.7 um         0.544 um              45 of 84 tracks in
+M7     vertical    0.544 um  5.4 um         0.544 um              22 of 84 tracks in
                                                                   5.4 um
 M6     horizontal  0.288 um  5.4 um         0.096 um              the banks' own pins
 =====  ==========  ========  =============  ====================  =====================
@@ -918,9 +918,12 @@ of each net across the 12 um feed line under every pad.
 M7 also carries the north banks' signals over the south banks, the only
 layer that the banks leave free. A signal wire stands at least 0.072 um
 from a strap, so each 0.544 um pair with its gap takes 22 tracks. Over a
-south bank 1,546 to 1,558 of the 3,308 M7 tracks stay free, 3.3 times the
-472 nets of the north bank above it. top_16 routed 227 of them over ``u_bank0``, at
-most 13 in any 5.4 um.
+south bank about 2,440 of the 3,308 M7 tracks stay free, 5.2 times the 472
+nets of the north bank above it. top_16 routed 227 of them over
+``u_bank0``, at most 13 in any 5.4 um. Pairs every 2.7 um would leave about
+1,550 free, but the global router then found no vertical track for nets
+that run straight up from the strip under an M7 strap, and left 502
+overflows (top_18).
 
 10 Budgets
 ==========
@@ -1065,10 +1068,11 @@ resistance divided by 10,000) in all 32 combinations, and a group's share
 is its mean effect over every order in which the groups can be taken, so
 the shares add up to the drop. The figures are VDD at the workload power of
 140.6 mW, from ``scripts/ir_drop.tcl`` on top_16's routed database with its
-own grid and with the grid of Section 9.4 rebuilt in its place.
+own grid and with M7 pairs every 2.7 um and the M8 and M9 of Section 9.4
+rebuilt in its place.
 
 ========================  ===================  ===================
-Layers                    top_16 grid          This grid
+Layers                    top_16 grid          M7 at 2.7 um
 ========================  ===================  ===================
 M8 and M9 straps          3.99 mV (25%)        2.72 mV (28%)
 M7 straps                 2.63 mV (17%)        1.90 mV (19%)
@@ -1078,17 +1082,20 @@ Strip, M1 to M5           0.67 mV (4%)         0.79 mV (8%)
 Total                     15.78 mV             9.77 mV
 ========================  ===================  ===================
 
-The share of 1.8% is 12.6 mV, and the grid is sized for about 15% below it.
+The share of 1.8% is 12.6 mV. With M7 at 2.7 um the grid stood about 20%
+below it, and with M7 at 5.4 um it stands 3% below it on the placed
+database (12.2 mV on VDD).
 
 1. M8 and M9 carry the bump current across the die. Five M9 pairs in a bump
    pitch instead of four, and M8 pairs every 8 um instead of 12.5 um, lower
    their sheet resistance for each net from 2.5 to 2.0 ohm a square on M9
    and to 1.6 on M8.
-2. M7 pairs every 2.7 um instead of 5.4 um halve M7's sheet resistance for
-   each net to 2.0 ohm a square, double the via stacks to the banks' pins,
-   and bring a strap of each net within 1.35 um of every pin middle. A
-   pitch of 1.8 um would leave 679 free tracks over a south bank, 1.4 times
-   the north bank's nets, too few.
+2. M7 pairs every 2.7 um instead of 5.4 um would halve M7's sheet
+   resistance for each net to 2.0 ohm a square, double the via stacks to
+   the banks' pins and bring a strap of each net within 1.35 um of every
+   pin middle. They left 502 overflows at global routing (top_18), so M7
+   stays at 5.4 um and the share is met with M8 and M9 alone, with less
+   margin.
 3. The banks' pins cannot be changed by the top, and their share falls with
    the distance from a pin middle to the nearest M7 strap. A bank spreads
    its current along its pins, which the analysis does not model, so this
@@ -1101,26 +1108,27 @@ tree and with parasitics estimated from placement, and the routed figures
 from a copy of its routed database with the grid rebuilt and its extracted
 parasitics. The bank power is bank_18's own analysis power. The routed
 copy's signal wires are those of the old grid, which the analysis does not
-read. The new grid is not yet placed or routed around, and so has not been
-through the router, DRC or sign-off.
+read. The grid of Section 9.4 has been read on the placed database only,
+and has not yet been through the router, DRC or sign-off.
 
 ========================  ==========  ==========  ==========  ==========
 Database and case         Power       VDD         VSS         Worst at
 ========================  ==========  ==========  ==========  ==========
 top_16 routed, own grid   140.6 mW    2.257%      2.371%      u_bank2
-Placed, workload          135.5 mW    1.393%      1.514%      u_bank2
-Routed, workload          140.6 mW    1.396%      1.514%      u_bank2
-Routed, MBIST             129.2 mW    1.279%      1.386%      u_bank2
-Routed, banks at 67.5 mW  284.6 mW    2.986%      3.229%      u_bank2
+Placed, workload          135.5 mW    1.743%      1.700%      u_bank2/3
+M7 at 2.7 um, placed      135.5 mW    1.393%      1.514%      u_bank2
+M7 at 2.7 um, routed      140.6 mW    1.396%      1.514%      u_bank2
+M7 at 2.7 um, MBIST       129.2 mW    1.279%      1.386%      u_bank2
+M7 at 2.7, banks 67.5 mW  284.6 mW    2.986%      3.229%      u_bank2
 ========================  ==========  ==========  ==========  ==========
 
 Sign-off counts every SRAM clock pin at the kit Liberty's 1.345 pJ an edge,
 which gives each bank 67.5 mW in its own sign-off run, 2.1 times its
-analysis power of 31.5 mW. At that bank power the grid reads the last row
-of the table in the project's analysis, over the share. The grid meets the
-share at the specification's power, so the analysis puts the sign-off IR
-item's miss on the Liberty macro power alone. Sign-off has not yet been run
-on this grid.
+analysis power of 31.5 mW. At that bank power even the grid with M7 at
+2.7 um reads the last row of the table in the project's analysis, over the
+share. The grid meets the share at the specification's power, so the
+analysis puts the sign-off IR item's miss on the Liberty macro power.
+Sign-off has not yet been run on this grid.
 
 11 Verification
 ===============

@@ -45,7 +45,7 @@ set offset_y [expr {$first_y - 3.0 - $core_ly}]
 # -----------------------------------------------------------------------------
 # Core grid
 # -----------------------------------------------------------------------------
-# M7 pairs every 5.4 um cross every M6 pair of a bank and take 19 of the
+# M7 pairs every 5.4 um cross every M6 pair of a bank and take 22 of the
 # 84 M7 tracks in each 5.4 um. At 2.7 um they took 45, and three nets that
 # run straight up from the strip to a north bank's pins found no vertical
 # track over the south bank (top_18: 502 overflows at global routing).
