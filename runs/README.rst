@@ -60,6 +60,8 @@ top_14   08:48, bank_17     443.36 x 277.68  6 ECO 1      -115.0    -9,147    -3
 top_15   08:48, bank_18     443.36 x 277.68  6 ECO 2      -43.6     -95       -27.5     -         0        3,323       -      25,833
 top_16   08:48, bank_18     443.36 x 277.68  6 ECO 2      -26.0     -59       -36.7     -         0        3,281       -      25,268
 top_17   08:48, bank_18     443.36 x 277.68  6 routed     -62.4     -2,061    -41.0     103       27        -           -      -
+top_18   08:48, bank_18     443.36 x 277.68  5_1 grt      -101.3    -         0.8       502       -         -           -      -
+top_19   08:48, bank_18     443.36 x 277.68  6 ECO 2      30.0      0         4.2       -         0         3,176       -      -
 =======  =================  ===============  ===========  ========  ========  ========  ========  =======  ==========  =====  ======
 
 FE is FILL_ENGINES, and the RTL column gives the time of the newest source
@@ -96,7 +98,11 @@ bank_17's views and signed off with bank_18's, top_15 and top_16 on top_13
 with bank_18's views in two rounds each (``top_15_top_eco.rst``). top_17
 is top_13's placement built again from the tree step, read by sign-off's
 slack, clocks and electrical checks before any ECO round
-(``top_17_clock_tree.rst``). Their DRC
+(``top_17_clock_tree.rst``). top_18 is the whole top with the grid of
+M7 pairs every 2.7 um, read after global routing with the flow's
+constraints and parasitics from the global routes, where it was stopped
+(``top_18_grid_trial.rst``). top_19 is top_17 after two ECO rounds
+(``top_19_eco_stage.rst``). Their DRC
 column is the router's count after the ECO's rerouting, their TNS the sum
 of the setup misses that sign-off reports at SS in func, their WNS the
 worst setup or recovery miss of any mode at SS, and their hold the worst
@@ -160,6 +166,12 @@ Record                                  Decision
 ``top_17_clock_tree.rst``               Top clock tree: sinks above the strip off the
                                         builder's tree, branches balanced; port skew
                                         passes (top_17)
+``top_18_grid_trial.rst``               Top grid with M7 pairs every 2.7 um: 502
+                                        overflows at global routing; M7 back to 5.4 um
+                                        (top_18)
+``top_19_eco_stage.rst``                ECO stage on top_17 after the placer's grid fix:
+                                        slack, clocks, slew, DRC and LVS pass; one
+                                        capacitance pin and IR open (top_19)
 ======================================  =====================================================
 
 3 Pictures
@@ -169,7 +181,7 @@ Record                                  Decision
 ``mpc_top_placed.png`` the placed top of top_04, each with the cell density
 as a heat map over the macros and the pins. ``mpc_bank_routed.png`` and
 ``mpc_top_routed.png`` show the routed bank of bank_18 and the routed top of
-top_16 in the same way (``make bank-image``, ``make top-image``).
+top_19 in the same way (``make bank-image``, ``make top-image``).
 
 4 Sign-off figures
 ------------------
