@@ -54,6 +54,13 @@ export MAX_ROUTING_LAYER = M6
 export DETAILED_ROUTE_END_ITERATION ?= 20
 
 # -----------------------------------------------------------------------------
+# Views
+# -----------------------------------------------------------------------------
+# Slew limit on the view's input pins: the kit's default_max_transition, the
+# same at SS, TT and FF, which the buffers behind the pins carry.
+export VIEW_MAX_TRANSITION = 320
+
+# -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------
 export SCAN_CHAINS   = 8

@@ -133,7 +133,18 @@ proc check_table {grid pin type rf} {
   return [join $rows {, }]
 }
 
-# Table groups in place of the scalar checks
+# Port names, for the slew limit below
+set port_names {}
+foreach port [concat $data_ports $clock_ports] {
+  lappend port_names [get_full_name $port]
+}
+
+# Table groups in place of the scalar checks. Each port also takes the
+# kit's slew limit, which the model leaves out: without it the top neither
+# repairs nor reports a slow edge at a bank pin, and flat timing finds it at
+# the buffer behind the pin (top_16 with bank_18 at SS: 367 such buffers
+# over 320 ps).
+set slew_limit $::env(VIEW_MAX_TRANSITION)
 set stream [open $view]
 set lines [split [read $stream] "\n"]
 close $stream
@@ -155,6 +166,9 @@ for {set i 0} {$i < [llength $lines]} {incr i} {
   }
   if {[regexp {^\s*pin\("(.+)"\) \{$} $line -> name]} {
     set pin $name
+  } elseif {$pin in $port_names && [regexp {^(\s*)capacitance : } $line -> indent]} {
+    lappend rewritten $line "${indent}max_transition : $slew_limit;"
+    continue
   } elseif {[regexp {^\s*timing\(\) \{$} $line]} {
     set type ""
   } elseif {[regexp {timing_type : (setup|hold)_(rising|falling);} $line -> check edge]} {
