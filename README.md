@@ -21,7 +21,9 @@ routing, DRC, LVS and the check that the banks signed off. Two items stay
 open: one pin over its capacitance limit (23.98 fF against 23.04 fF) and
 static IR drop (4.83% and 5.08% against a share of 1.8%). Flat timing
 passes on top_19 with bank_18 in every mode and corner. The own clock-tree
-check of the top still misses. Every miss stands in `signoff/pending` with
+check of the top still misses. With the bank views of 176a4ad, which
+carry the slew limit of the banks' inputs, the top's electrical check
+also finds 366 bank pins over it. Every miss stands in `signoff/pending` with
 its figure and cause.
 
 top_19 was run by hand with the committed ECO scripts of e612861, in trial
@@ -38,8 +40,12 @@ pattern. Four changes since are not yet in a routed top:
   analysis reads 1.743% and 1.700% on a placed database. Pairs every
   2.7 um left 502 overflows at global routing (top_18,
   `runs/top_18_grid_trial.rst`).
-- The top's bank views are optimistic at the banks' inputs (see the open
-  items). This change is not made yet.
+- The bank views give each input setup and hold tables over the input
+  and clock slew with the bank's derates, and the kit's 320 ps slew limit
+  (452690d, 176a4ad). Judged with them, top_19's slack still passes in
+  every mode and corner, and 366 bank pins stand over the slew limit at
+  SS (see the open items). The top has not yet been built or repaired
+  against them.
 
 bank_18 comes from the ECO stage that runs inside `bank-final`, on a copy
 of the clean rebuild's databases (clean_02). A whole `make signoff` from a
@@ -114,17 +120,22 @@ These are open at this revision. Each has its row in `signoff/pending`.
   pins stand 84.0 and 66.1 ps after the register mean at SS, behind a
   BUFx4 that takes 139.8 ps once routed. Port skew passes in sign-off
   (`runs/top_17_clock_tree.rst`).
-- The bank's views are optimistic at the banks' boundary. Each input has
+- The bank's views were optimistic at the banks' inputs. Each input had
   one setup and hold value, taken at an ideal input edge and without the
   bank's derates, and no slew limit. On top_16 the path into
   `u_bank3/req_tag[1]` read +14.5 ps in the hierarchical timing and
-  -101.1 ps flat, with 555 ps of slew at the pin, and a trial view with
-  setup tables over the input slew read -98.8 ps. top_19's flat timing
-  passes, but its flat netlists hold 385 pins over the 320 ps slew limit
-  at SS, 367 of them on the banks' input nets (worst
-  `u_bank2/hold15836/A` at 752.5 ps) and 18 in the top, which sign-off's
-  electrical check at the top, timing the banks by their views, does not
-  see. The flat timing check does not judge slew. Neither is fixed yet.
+  -101.1 ps flat, with 555 ps of slew at the pin. The views now carry
+  tables over the input slew and the slew limit (452690d, 176a4ad), and
+  with them the same path reads -98.8 ps. On top_19 the flat timing and
+  the new views agree that slack passes, and both find the top's nets into
+  the banks too slow: 366 bank pins over 320 ps at SS in sign-off with the
+  new views, 385 pins in the flat netlists (367 behind bank inputs, worst
+  `u_bank2/hold15836/A` at 752.5 ps, and 18 in the top). The bank's
+  constraints assume a repeater near every bank pin, which the top's flow
+  does not place. The flat timing check does not judge slew. The views'
+  outputs and clock insertion are still taken at an ideal clock edge
+  (about 12 ps at the 54 ps edge that the top delivers), and the top's own
+  hand-off views are written the old way.
 - The top's router leftovers and LVS shorts at u_bank0's east edge are
   gone: each bank's obstructed layers get no global routing capacity, and
   the ECO routes the nets in violation again from new guides (top_15,
