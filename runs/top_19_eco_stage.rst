@@ -111,9 +111,21 @@ scan shift, reset, MBIST   32 of 32 and 8 of 8 chains, 15 of 15 outputs
   skew.
 - The staging SRAMs' clock buffer (``sram_clock_buffer_0``, BUFx4) takes
   139.8 ps into 25.3 fF at SS once routed.
-- The bank views give each input one setup value, at an ideal input edge
+- The bank views gave each input one setup value, at an ideal input edge
   and without the bank's derates, and no slew limit. On top_16 the path
-  into ``u_bank3/req_tag[1]`` read +14.5 ps in the hierarchical timing
-  and -101.1 ps flat, with 555 ps of slew at the pin. A view written with
-  setup tables over the input slew reproduced the flat figure within
-  2.3 ps in a trial, but is not in the flow. top_19's flat timing passes.
+  into ``u_bank3/req_tag[1]`` read +14.5 ps in the hierarchical timing and
+  -101.1 ps flat, with 555 ps of slew at the pin. 452690d and 176a4ad
+  write setup and hold tables over the input and clock slew and the kit's
+  320 ps slew limit on every input. Judged with those views of bank_18
+  (``--only slack,electrical``), top_19 reads::
+
+     PASS  slack        96 of 96 items passed
+     fail slew/func/SS: 366 pins over; worst u_bank2/mbist_addr[4] 0.7524 ns (at most 0.32)
+
+  and its flat netlists hold 367 pins over 320 ps behind bank inputs and
+  18 in the top (``sta`` on the flat netlists, not part of the flat timing
+  check). The top has not been repaired against the new views.
+
+The planted failures of the own checks were run on top_19 in the same
+folder. Each failed as planted up to ``read_views_bad``, which needs the
+hand-off folder, not built there, and stopped.
