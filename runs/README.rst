@@ -62,6 +62,7 @@ top_16   08:48, bank_18     443.36 x 277.68  6 ECO 2      -26.0     -59       -3
 top_17   08:48, bank_18     443.36 x 277.68  6 routed     -62.4     -2,061    -41.0     103       27        -           -      -
 top_18   08:48, bank_18     443.36 x 277.68  5_1 grt      -101.3    -         0.8       502       -         -           -      -
 top_19   08:48, bank_18     443.36 x 277.68  6 ECO 2      30.0      0         4.2       -         0         3,176       -      -
+top_20   08:48, bank_18     443.36 x 277.68  6 ECO 2      30.0      0         2.4       103       0         -           -      -
 =======  =================  ===============  ===========  ========  ========  ========  ========  =======  ==========  =====  ======
 
 FE is FILL_ENGINES, and the RTL column gives the time of the newest source
@@ -102,7 +103,9 @@ slack, clocks and electrical checks before any ECO round
 M7 pairs every 2.7 um, read after global routing with the flow's
 constraints and parasitics from the global routes, where it was stopped
 (``top_18_grid_trial.rst``). top_19 is top_17 after two ECO rounds
-(``top_19_eco_stage.rst``). Their DRC
+(``top_19_eco_stage.rst``). top_20 is top_17's placement built again from
+the tree step at fab927e with two ECO rounds, read by sign-off's slack,
+clocks and electrical checks only (``top_20_tree_and_eco.rst``). Their DRC
 column is the router's count after the ECO's rerouting, their TNS the sum
 of the setup misses that sign-off reports at SS in func, their WNS the
 worst setup or recovery miss of any mode at SS, and their hold the worst
@@ -172,6 +175,9 @@ Record                                  Decision
 ``top_19_eco_stage.rst``                ECO stage on top_17 after the placer's grid fix:
                                         slack, clocks, slew, DRC and LVS pass; one
                                         capacitance pin and IR open (top_19)
+``top_20_tree_and_eco.rst``             Lockup rule and capacitance repair on top_17's
+                                        placement: SRAM pins and capacitance pass, clock
+                                        slew and port skew fail (top_20)
 ======================================  =====================================================
 
 3 Pictures

@@ -29,12 +29,19 @@ its figure and cause.
 top_19 was run by hand with the committed ECO scripts of e612861, in trial
 folders on top_17's routed database, which is top_13's placement (clean_02)
 built again from the tree step. Its grid is therefore the kit's stock
-pattern. Four changes since are not yet in a routed top:
+pattern. Four changes since are not yet in a whole signed-off top:
 
 - The tree step leaves the lockup at the foot of the channel between the
   south banks on the builder's tree (59bb1b7). In top_19 it hangs 185 um
   from its buffer and sets the top's latest clock leaf (643.8 ps at SS).
 - The ECO buffers a driver over its capacitance limit (fab927e).
+- Both were run on top_17's placement as top_20
+  (`runs/top_20_tree_and_eco.rst`, sign-off's slack, clocks and
+  electrical checks only). Slack passes, the capacitance pin and the
+  staging SRAMs' clock pins are fixed and the skew falls to 126.0 ps at
+  SS, but the lockup reads 61.0 ps of clock slew at TT (limit 60 ps) and
+  one port register stands 85.4 ps from the mean in capture, so the
+  clocks check fails there and top_19 stays the best database.
 - M8 and M9 of the grid derived from the IR share, with M7 pairs every
   5.4 um (8104cff, specification sections 9.4 and 10.3). The project's
   analysis reads 1.743% and 1.700% on a placed database. Pairs every
