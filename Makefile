@@ -22,6 +22,7 @@ TOP_RESULTS  = $(WORK_HOME)/results/asap7/mpc_top/base
 BANK_REPORTS = $(WORK_HOME)/reports/asap7/mpc_bank/base
 TOP_REPORTS  = $(WORK_HOME)/reports/asap7/mpc_top/base
 
+# bank-view-CORNER writes one corner's view (see bank-views)
 .PHONY: all bank-synth bank-floorplan bank-global-place bank-place bank-cts bank-route \
         bank-eco bank-final bank-views bank-timing bank-image top-synth top-floorplan top-place \
         top-cts top-route top-final top-eco top-timing top-image handoff handoff-files signoff signoff-bank \
@@ -114,18 +115,23 @@ bank-image:
 	  RUN_LOG_NAME_STEM=layout_image LAYOUT_STAGE=6_final LAYOUT_IMAGE=$(CURDIR)/runs/mpc_bank_routed.png
 
 # The views come from the routed bank, one corner a session. CI writes them
-# from the globally placed bank, only to synthesize the top.
+# from the globally placed bank, only to synthesize the top. The three
+# sessions run side by side: each writes only its own corner's files, and the
+# input checks of a routed view take about 17 minutes a corner.
 VIEW_SOURCE  ?= 6_final
 VIEW_CORNERS  = slow typical fast
 BANK_VIEWS    = $(WORK_HOME)/views
 
 bank-views:
-	$(foreach corner,$(VIEW_CORNERS),$(BANK) run CORNERS=$(corner) VIEW_SOURCE=$(VIEW_SOURCE) \
-	  RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$(corner) &&) true
+	$(MAKE) --no-print-directory -j 3 $(foreach corner,$(VIEW_CORNERS),bank-view-$(corner))
 	mkdir -p $(BANK_VIEWS)
 	cp $(BANK_RESULTS)/mpc_bank.lef $(foreach corner,$(VIEW_CORNERS),$(BANK_RESULTS)/mpc_bank_$(corner).lib) \
 	  $(BANK_VIEWS)/
 	if [ -f $(BANK_RESULTS)/6_final.gds ]; then cp $(BANK_RESULTS)/6_final.gds $(BANK_VIEWS)/mpc_bank.gds; fi
+
+bank-view-%:
+	$(BANK) run CORNERS=$* VIEW_SOURCE=$(VIEW_SOURCE) \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$*
 
 $(BANK_VIEWS)/mpc_bank.lef:
 	$(MAKE) --no-print-directory bank-final bank-views
