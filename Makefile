@@ -393,6 +393,7 @@ checks-planted:
 	! CHECK_PENDING=/dev/null FLAT_TOP_NETLIST=$(PLANTED)/flat_timing_bad/mpc_top.v FLAT_SESSIONS=func:ss \
 	  FLAT_OUT_DIR=$(PLANTED)/flat_timing_bad scripts/flat_timing.sh > $(PLANTED)/flat_timing_bad.log 2>&1
 	grep -q "FAIL  setup_func " $(PLANTED)/flat_timing_bad.log
+	grep -q "FAIL  electrical_func_ss .*planted_load_buffer" $(PLANTED)/flat_timing_bad.log
 	IR_SOURCES=signoff/mpc_top.toml BAD_SOURCES=$(PLANTED)/one_bump.toml tclsh tests/cases/ir_one_bump.tcl
 	! CHECK_PENDING=/dev/null IR_LEVEL=mpc_top IR_ODB=$(TOP_RESULTS)/6_final.odb IR_SDC=$(TOP_RESULTS)/6_final.sdc \
 	  IR_SOURCES=$(PLANTED)/one_bump.toml IR_BANK_POWER=$(IR_OUT)/mpc_bank/bank_power.txt IR_MBIST_STEPS= \

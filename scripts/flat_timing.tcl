@@ -428,6 +428,39 @@ if {$corner eq "ss"} {
 summary min hold_$session "hold at [string toupper $corner] in $mode,"
 check_paths min "Hold at [string toupper $corner] in $mode"
 
+# -----------------------------------------------------------------------------
+# Slew and capacitance
+# -----------------------------------------------------------------------------
+
+# Each level's sign-off reads the other level as a view, so an edge that a
+# top net brings to the first cell inside a bank is judged only here.
+sta::redirect_file_begin $out/electrical.rpt
+report_check_types -max_slew -max_capacitance -violators -no_line_splits
+sta::redirect_file_end
+set slew_count [sta::max_slew_violation_count]
+set capacitance_count [sta::max_capacitance_violation_count]
+set stream [open $out/electrical.rpt]
+set listed {}
+set worst {}
+foreach line [split [read $stream] "\n"] {
+  if {[regexp {^\s*(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> pin limit value slack]} {
+    lappend listed $pin
+    if {[llength $worst] < 3} {
+      lappend worst "$pin $value/$limit"
+    }
+  }
+}
+close $stream
+result slew_failing        $slew_count
+result capacitance_failing $capacitance_count
+set counted [expr {$slew_count + $capacitance_count}]
+if {[llength $listed] != $counted} {
+  report electrical_$session 0 "report lists [llength $listed] violations where the timer counts $counted"
+} else {
+  report electrical_$session [expr {$counted == 0}] \
+    "$slew_count pins over their slew limit and $capacitance_count over their capacitance limit, first listed: [join $worst {, }]"
+}
+
 result seconds [expr {[clock seconds] - $start_time}]
 close $results
 puts ""

@@ -4,10 +4,13 @@
 
 # Forty buffers are put in the request valid net between the distributor and
 # u_bank1. At SS they add about 0.9 ns to a path that crosses the bank
-# boundary, which must make setup fail in every at-speed mode.
+# boundary, which must make setup fail in every at-speed mode. A weak buffer
+# on the chain also drives eighty loads, which must break its capacitance and
+# slew limits.
 
 lassign $argv source target
 set stages 40
+set loads  80
 
 set stream [open $source]
 set text [read $stream]
@@ -35,6 +38,13 @@ for {set stage 1} {$stage <= $stages} {incr stage} {
   set input planted_req_valid_$stage
 }
 
+append chain " wire planted_fanout;\n"
+append chain " HB1xp67_ASAP7_75t_R planted_weak (.A(planted_req_valid_20 ), .Y(planted_fanout));\n"
+for {set load 1} {$load <= $loads} {incr load} {
+  append chain " wire planted_load_$load;\n"
+  append chain " BUFx2_ASAP7_75t_R planted_load_buffer_$load (.A(planted_fanout ), .Y(planted_load_$load));\n"
+}
+
 set end [string last "endmodule" $text]
 set text [string replace $text $end $end+8 "${chain}endmodule"]
 
@@ -42,4 +52,4 @@ file mkdir [file dirname $target]
 set stream [open $target w]
 puts -nonewline $stream $text
 close $stream
-puts "flat_timing_bad: $stages buffers between [string trim $net] and u_bank1/req_valid in $target"
+puts "flat_timing_bad: $stages buffers between [string trim $net] and u_bank1/req_valid, one with $loads loads, in $target"
