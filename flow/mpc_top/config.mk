@@ -57,6 +57,15 @@ export TOP_SRAM_SETBACK    = 12
 export BUMP_PITCH          = 50
 
 # -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+# Every bank input is driven by a repeater of the bank's assumed port driver,
+# placed just outside its pin before the placement repair
+# (top_bank_repeaters.tcl).
+export BANK_REPEATER        = BUFx4
+export BANK_REPEATER_OFFSET = 1.0
+
+# -----------------------------------------------------------------------------
 # Clock tree
 # -----------------------------------------------------------------------------
 # The banks and the divider's clock gate come off the register tree. The
