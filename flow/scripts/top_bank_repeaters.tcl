@@ -13,9 +13,9 @@
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set vt    [string map {VT ""} [lindex $::env(ASAP7_USE_VT) 0]]
-set repeater_cell [get_lib_cells */$::env(BANK_REPEATER)_ASAP7_75t_$vt]
-if {[llength $repeater_cell] != 1} {
-  utl::error FLW 970 "No single library cell $::env(BANK_REPEATER)_ASAP7_75t_$vt for the bank repeaters."
+set repeater_cell [lindex [get_lib_cells */$::env(BANK_REPEATER)_ASAP7_75t_$vt] 0]
+if {$repeater_cell eq ""} {
+  utl::error FLW 970 "No library cell $::env(BANK_REPEATER)_ASAP7_75t_$vt for the bank repeaters."
 }
 set offset [expr {round($::env(BANK_REPEATER_OFFSET) * $dbu)}]
 
@@ -53,8 +53,7 @@ foreach inst [$block getInsts] {
     }
 
     incr count
-    insert_buffer -buffer_cell $repeater_cell -net [get_nets [$net getName]] \
-      -load_pins [get_pins [$inst getName]/$pin_name] \
+    insert_buffer -buffer_cell $repeater_cell -load_pins [get_pins [$inst getName]/$pin_name] \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
       -buffer_name bank_repeater_$count -net_name bank_repeater_net_$count
     [$iterm getNet] setDoNotTouch 1
