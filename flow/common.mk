@@ -116,6 +116,12 @@ export FASTROUTE_TCL        = $(FLOW_SCRIPTS)/fastroute.tcl
 # Buffer that takes the pins over the slew limit off a net (eco.tcl)
 export ECO_SPLIT_BUFFER = BUFx4f_ASAP7_75t_R
 
+# Slew in ps to which the ECO repairs, below the kit's limit of 320 ps. Its
+# rerouting and sign-off's own extraction moved a loaded net's slew by a few
+# ps: bank_19's net7105 (42 loads behind a BUFx8) read under the limit in the
+# ECO and 323.2 ps at FF in sign-off.
+export ECO_SLEW_LIMIT = 300
+
 # Distance in um that an ECO buffer keeps from each macro and bank, beyond
 # the 1 um by which the rows stop short of them (eco_sizing.tcl)
 export ECO_MACRO_CLEARANCE = 2.0

@@ -104,6 +104,7 @@ read_spef $::env(RESULTS_DIR)/6_eco_in.spef
 set ::clock_tree_built 1
 read_sdc $::env(MPC_SDC_FILE)
 set_propagated_clock [all_clocks]
+set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }

@@ -32,6 +32,7 @@ set ::clock_tree_built 1
 set ::SIGNOFF_MODE capture
 read_sdc $::env(MPC_SDC_FILE)
 set_propagated_clock [all_clocks]
+set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
 set_dont_use $::env(DONT_USE_CELLS)
 
 set edits [open $::env(ECO_FAST_EDITS) w]

@@ -15,7 +15,7 @@ set dbu   [$block getDbUnitsPerMicron]
 set vt    [string map {VT ""} [lindex $::env(ASAP7_USE_VT) 0]]
 set repeater_cell [lindex [get_lib_cells */$::env(BANK_REPEATER)_ASAP7_75t_$vt] 0]
 if {$repeater_cell eq ""} {
-  utl::error FLW 970 "No library cell $::env(BANK_REPEATER)_ASAP7_75t_$vt for the bank repeaters."
+  utl::error FLW 980 "No library cell $::env(BANK_REPEATER)_ASAP7_75t_$vt for the bank repeaters."
 }
 set offset [expr {round($::env(BANK_REPEATER_OFFSET) * $dbu)}]
 
@@ -60,6 +60,6 @@ foreach inst [$block getInsts] {
   }
 }
 if {[llength $skipped]} {
-  utl::warn FLW 971 "[llength $skipped] bank inputs on nets kept from repair get no repeater: [lrange $skipped 0 4]"
+  utl::warn FLW 981 "[llength $skipped] bank inputs on nets kept from repair get no repeater: [lrange $skipped 0 4]"
 }
-utl::info FLW 972 "Put a repeater beside each of $count bank input pins."
+utl::info FLW 982 "Put a repeater beside each of $count bank input pins."
