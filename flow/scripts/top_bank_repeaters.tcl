@@ -1,15 +1,16 @@
 # =============================================================================
-# top_bank_repeaters.tcl: a repeater beside every bank input pin
+# top_bank_repeaters.tcl: a repeater beside every bank pin
 # =============================================================================
 
-# The bank is signed off with a BUFx4 driving each input at its pin, and the
-# first cell behind most inputs is a hold buffer inside the bank. A top net
-# that reaches the pin from a buffer in the strip brought 470 to 480 ps of
-# slew to that hold buffer (top_22 flat at SS, worst u_bank2/hold15154/A at
-# 483.8 ps behind 177.3 ps at the top's driver), where the view's pin showed
-# none of the bank's own wire. Each input therefore gets its own repeater
-# just outside the pin, and the short net to the pin is kept from repair, so
-# that the repeater is neither removed nor moved away by buffering.
+# The bank is signed off with a BUFx4 driving each input at its pin and
+# 10 fF on each output, and the view's pins show none of the bank's own
+# wires. A top net that reached an input from a buffer in the strip brought
+# 483.8 ps of slew to the hold buffer behind it (u_bank2/hold15154/A, behind
+# 177.3 ps at the top's driver, first flat run of top_22 at SS), and the
+# bank outputs that drive the strip directly left 23 top pins at up to
+# 356.0 ps (top_22 after its ECO). Each bank pin therefore gets its own
+# repeater just outside it, and the short net between the two is kept from
+# repair, so that the repeater is neither removed nor moved away.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set vt    [string map {VT ""} [lindex $::env(ASAP7_USE_VT) 0]]
@@ -20,6 +21,7 @@ if {$repeater_cell eq ""} {
 set offset [expr {round($::env(BANK_REPEATER_OFFSET) * $dbu)}]
 
 set count 0
+set outputs 0
 set skipped {}
 foreach inst [$block getInsts] {
   if {![$inst isBlock] || [[$inst getMaster] getName] ni $::env(BANK_MASTERS)} {
@@ -28,11 +30,16 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   foreach iterm [$inst getITerms] {
     set pin_name [[$iterm getMTerm] getName]
-    if {![$iterm isInputSignal] || $pin_name eq $::env(BANK_CLOCK_PIN)} {
+    set input [$iterm isInputSignal]
+    if {!($input || [$iterm isOutputSignal]) || $pin_name eq $::env(BANK_CLOCK_PIN)} {
       continue
     }
     set net [$iterm getNet]
     if {$net eq "NULL"} {
+      continue
+    }
+    set loads [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"]
+    if {!$input && [llength $loads] == 0} {
       continue
     }
     if {[$net isDoNotTouch]} {
@@ -53,13 +60,21 @@ foreach inst [$block getInsts] {
     }
 
     incr count
-    insert_buffer -buffer_cell $repeater_cell -load_pins [get_pins [$inst getName]/$pin_name] \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name bank_repeater_$count -net_name bank_repeater_net_$count
-    [$iterm getNet] setDoNotTouch 1
+    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    if {$input} {
+      insert_buffer -buffer_cell $repeater_cell -load_pins [get_pins [$inst getName]/$pin_name] \
+        -location $location -buffer_name bank_repeater_$count -net_name bank_repeater_net_$count
+      [$iterm getNet] setDoNotTouch 1
+    } else {
+      set net_option [expr {[llength $loads] > 1 ? [list -net [get_nets [$net getName]]] : {}}]
+      insert_buffer -buffer_cell $repeater_cell {*}$net_option -load_pins $loads \
+        -location $location -buffer_name bank_repeater_$count -net_name bank_repeater_net_$count
+      incr outputs
+      $net setDoNotTouch 1
+    }
   }
 }
 if {[llength $skipped]} {
-  utl::warn FLW 981 "[llength $skipped] bank inputs on nets kept from repair get no repeater: [lrange $skipped 0 4]"
+  utl::warn FLW 981 "[llength $skipped] bank pins on nets kept from repair get no repeater: [lrange $skipped 0 4]"
 }
-utl::info FLW 982 "Put a repeater beside each of $count bank input pins."
+utl::info FLW 982 "Put a repeater beside each of $count bank pins, [expr {$count - $outputs}] inputs and $outputs outputs."
