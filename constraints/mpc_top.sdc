@@ -174,8 +174,17 @@ if {$mode eq "shift"} {
   set scan_input_delay  4000
   set scan_output_delay 4000
 }
+
+# In shift the ports' reference register sits earlier on the tree than in
+# the other modes, and the scan inputs missed hold there by up to 14.1 ps at
+# FF after the flow's repair in flow mode (top_22, scan_in[2] to
+# u_response_merge.pending[13]). The flow repairs their hold with 30 ps more.
+set scan_input_min 0
+if {$mode eq "flow"} {
+  set scan_input_min -30
+}
 set_input_delay  {*}$core_arrival -max $scan_input_delay  [get_ports scan_in*]
-set_input_delay  {*}$core_arrival -min 0                  [get_ports scan_in*]
+set_input_delay  {*}$core_arrival -min $scan_input_min    [get_ports scan_in*]
 set_output_delay {*}$core_arrival -max $scan_output_delay [get_ports scan_out*]
 set_output_delay {*}$core_arrival -min 0                  [get_ports scan_out*]
 
