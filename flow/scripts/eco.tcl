@@ -309,13 +309,6 @@ report_slack "Sized on the extracted parasitics"
 estimate_parasitics -global_routing
 report_slack "Estimated from the global routes"
 
-# The pins that no drive step brought under the slew limit on the
-# extraction, which the estimates may read as met, get their buffers now.
-split_nets $extracted_slew_pins
-if {$extracted_capacitance_pin ne {}} {
-  buffer_driver $extracted_capacitance_pin
-}
-
 # Edits of the fast-corner session (eco_fast.tcl), which this session cannot
 # time: delay cells on the reset synchronizers and at the remaining hold
 # misses, and split buffers for the fast corner's slew. The resets' setup
@@ -332,6 +325,16 @@ if {[env_var_exists_and_non_empty ECO_FAST_EDITS]} {
     }
   }
   report_slack "Fast-corner edits"
+}
+
+# The pins that no drive step brought under the slew limit on the
+# extraction, which the estimates may read as met, get their buffers now,
+# after the fast-corner edits. Put in first, a split took place9308/A off
+# its net, and the fast session's split of the same pin then stopped the
+# round (ODB-1200, second round of top_23).
+split_nets $extracted_slew_pins
+if {$extracted_capacitance_pin ne {}} {
+  buffer_driver $extracted_capacitance_pin
 }
 
 # Setup is repaired with the scan controls free, which adds to func the
