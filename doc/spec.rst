@@ -868,6 +868,11 @@ the flush staging and the durability table. The upper banks reach the strip
 over the lower banks on M7, which runs north to south and is not used by the
 banks.
 
+Every bank input is driven by a repeater of its own, a BUFx4 placed just
+outside the pin. The bank is timed and signed off with that cell driving
+each input at its pin, and the first cell behind most inputs is a hold
+buffer inside the bank, whose slew the bank's view cannot show to the top.
+
 The top's pins are placed by edge, as shown in the following table.
 
 =====  ===========================================================  ======

@@ -63,6 +63,10 @@ top_17   08:48, bank_18     443.36 x 277.68  6 routed     -62.4     -2,061    -4
 top_18   08:48, bank_18     443.36 x 277.68  5_1 grt      -101.3    -         0.8       502       -         -           -      -
 top_19   08:48, bank_18     443.36 x 277.68  6 ECO 2      30.0      0         4.2       -         0         3,176       -      -
 top_20   08:48, bank_18     443.36 x 277.68  6 ECO 2      30.0      0         2.4       103       0         -           -      -
+bank_19  13:35, FE 2        211.68 x 105.84  6 ECO 2      25.4      0         2.4       -         0         5,142       -      -
+bank_20  13:35, FE 2        211.68 x 105.84  6 ECO 2      29.2      0         2.6       -         0         5,142       -      -
+top_22   08:48, bank_19     443.36 x 277.68  6 ECO 2      27.8      0         -14.1     159       0         -           -      -
+top_23   08:48, bank_19     443.36 x 277.68  6 ECO 1      -         -         -         113       0         -           -      -
 =======  =================  ===============  ===========  ========  ========  ========  ========  =======  ==========  =====  ======
 
 FE is FILL_ENGINES, and the RTL column gives the time of the newest source
@@ -105,7 +109,15 @@ constraints and parasitics from the global routes, where it was stopped
 (``top_18_grid_trial.rst``). top_19 is top_17 after two ECO rounds
 (``top_19_eco_stage.rst``). top_20 is top_17's placement built again from
 the tree step at fab927e with two ECO rounds, read by sign-off's slack,
-clocks and electrical checks only (``top_20_tree_and_eco.rst``). Their DRC
+clocks and electrical checks only (``top_20_tree_and_eco.rst``). bank_19
+and bank_20 were built from a clean checkout on a new machine, bank_20
+with the ECO stage run again at the slew target of 875bdbd
+(``bank_20_slew_target.rst``). top_22 and top_23 were built from synthesis
+on bank_19's routed views with the grid of 8104cff, top_23 with repeaters at
+the bank inputs; top_22 is read by sign-off's slack, clocks and electrical
+checks with bank_20, and top_23 stopped in its second ECO round
+(``top_23_bank_repeaters.rst``). Their overflow is the global router's count
+before repair. Their DRC
 column is the router's count after the ECO's rerouting, their TNS the sum
 of the setup misses that sign-off reports at SS in func, their WNS the
 worst setup or recovery miss of any mode at SS, and their hold the worst
@@ -178,6 +190,11 @@ Record                                  Decision
 ``top_20_tree_and_eco.rst``             Lockup rule and capacitance repair on top_17's
                                         placement: SRAM pins and capacitance pass, clock
                                         slew and port skew fail (top_20)
+``bank_20_slew_target.rst``             Bank rebuilt on a new machine; the ECO repairs
+                                        slew to 300 ps; bank signs off (bank_19, bank_20)
+``top_23_bank_repeaters.rst``           Flat slew judged; a repeater beside every bank
+                                        pin; top on the routed views passes clocks and
+                                        electrical (top_22, top_23)
 ======================================  =====================================================
 
 3 Pictures
@@ -193,7 +210,7 @@ top_19 in the same way (``make bank-image``, ``make top-image``).
 ------------------
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of each
-level (bank_18 at e8cb1ed and top_19 at e612861), written by
+level (bank_20 at 875bdbd and top_19 at e612861), written by
 ``signoff run --record``. The check ``record`` of later runs holds their
 figures to it. top_19's setup, hold and cell area were renewed by a run of
 its slack, clocks, electrical, placement and size checks with

@@ -12,53 +12,44 @@ with scan, March C- MBIST of all 67 macros and an IEEE 1149.1 TAP.
 ![Routed top level, run top_19](runs/mpc_top_routed.png)
 
 The design is **not signed off**, and release 1.0 is not cut. The bank
-partition signs off: `signoff run signoff/mpc_bank.toml` on bank_18 at
-e8cb1ed ends SIGNOFF PASS (27 checks passed). The top does not. Its best
-database is top_19 (`runs/top_19_eco_stage.rst`), top_17 after the two
-ECO rounds of e612861. Its whole sign-off passes slack in every mode and
-corner (setup +30.0 ps, hold +4.2 ps), clocks with port skew, slew,
-routing, DRC, LVS and the check that the banks signed off. Two items stay
-open: one pin over its capacitance limit (23.98 fF against 23.04 fF) and
-static IR drop (4.83% and 5.08% against a share of 1.8%). Flat timing
-passes on top_19 with bank_18 in every mode and corner. The own clock-tree
-check of the top still misses. With the bank views of 176a4ad, which
-carry the slew limit of the banks' inputs, the top's electrical check
-also finds 366 bank pins over it. Every miss stands in `signoff/pending` with
-its figure and cause.
+partition signs off: `signoff run signoff/mpc_bank.toml` on bank_20 at
+875bdbd ends SIGNOFF PASS (27 checks passed, setup +29.2 ps, hold
++2.6 ps). bank_20 was rebuilt from a clean checkout on a new machine, with
+the ECO stage repairing slew to 300 ps (`runs/bank_20_slew_target.rst`).
+The top does not sign off.
 
-top_19 was run by hand with the committed ECO scripts of e612861, in trial
-folders on top_17's routed database, which is top_13's placement (clean_02)
-built again from the tree step. Its grid is therefore the kit's stock
-pattern. Four changes since are not yet in a whole signed-off top:
+The latest judged top is top_22 (`runs/top_23_bank_repeaters.rst`), built
+from synthesis at d0981c1 on the routed bank's views, which carry the
+banks' input checks over slew and the 320 ps slew limit, and with the grid
+of specification section 9.4. The whole `signoff run` of top_22 with
+bank_20 passes slack in every item but one (setup +27.8 ps), clocks with
+port skew and clock slew, electrical (no bank pin over the slew limit,
+where top_19 had 366), routing, power, the bench on the netlist and the
+rest listed in the table. It fails on these:
 
-- The tree step leaves the lockup at the foot of the channel between the
-  south banks on the builder's tree (59bb1b7). In top_19 it hangs 185 um
-  from its buffer and sets the top's latest clock leaf (643.8 ps at SS).
-- The ECO buffers a driver over its capacitance limit (fab927e).
-- Both were run on top_17's placement as top_20
-  (`runs/top_20_tree_and_eco.rst`, sign-off's slack, clocks and
-  electrical checks only). Slack passes, the capacitance pin and the
-  staging SRAMs' clock pins are fixed and the skew falls to 126.0 ps at
-  SS, but the lockup reads 61.0 ps of clock slew at TT (limit 60 ps) and
-  one port register stands 85.4 ps from the mean in capture, so the
-  clocks check fails there and top_19 stays the best database.
-- M8 and M9 of the grid derived from the IR share, with M7 pairs every
-  5.4 um (8104cff, specification sections 9.4 and 10.3). The project's
-  analysis reads 1.743% and 1.700% on a placed database. Pairs every
-  2.7 um left 502 overflows at global routing (top_18,
-  `runs/top_18_grid_trial.rst`).
-- The bank views give each input setup and hold tables over the input
-  and clock slew with the bank's derates, and the kit's 320 ps slew limit
-  (452690d, 176a4ad). Judged with them, top_19's slack still passes in
-  every mode and corner, and 366 bank pins stand over the slew limit at
-  SS (see the open items). The top has not yet been built or repaired
-  against them.
+- hold in shift from `scan_in[2]`, -14.1 ps at FF, because the ports'
+  reference register sits earlier in shift than in the flow mode that the
+  repair reads (fixed in the flow mode by 55f29fa, not yet run);
+- structure, crossings and constrained, because the tree step leaves a
+  copy of the divider's clock gate with an undriven clock pin, and 8 scan
+  lockups hang on it;
+- static IR, 3.75% and 3.66% against the 1.8% share, with the banks at the
+  kit Liberty's macro power (own analysis at the specification's figures:
+  1.743% and 1.700%, which passes);
+- LVS and macros, because the trial folder kept the LEF of the bank's
+  placed view, whose implant obstructions differ from the routed bank's.
+  This is a fault of the trial, not of the flow, which copies the routed
+  bank's LEF.
 
-bank_18 comes from the ECO stage that runs inside `bank-final`, on a copy
-of the clean rebuild's databases (clean_02). A whole `make signoff` from a
-clean checkout with the stage has not yet been run. `FILL_ENGINES` is 2,
-the lowest value allowed, and the design is above its cell estimate (see
-the table).
+Flat timing passes setup and hold in every mode and corner on top_22 with
+bank_20 (setup +14.4 ps, hold +3.2 ps at FF). It now judges slew too, and
+finds 24 pins over the limit at SS, 23 of them on nets that a bank output
+drives into the strip. The top therefore puts a repeater beside every bank
+pin since 4ed987a. That change, the scan input fix and the ECO fix of
+6d37fbc have not yet been through a routed and judged top. A whole
+`make signoff` from a clean checkout has not been run at this revision.
+`FILL_ENGINES` is 2, the lowest value allowed, and the design is above its
+cell estimate (see the table).
 
 **RTL freeze** is declared at commit 8a5754a, the last change to `rtl/`.
 Later RTL changes need a reason from a report, a review or a failing test.
@@ -83,16 +74,16 @@ sources. Runs named bank_NN and top_NN are rows of `runs/README.rst`;
 | Top die | 2x2 array, 12 um channels, 50 um strip, at most 123,113 um2 | 443.36 x 277.68 um (123,112 um2) | met | top_19 | e612861 |
 | Bank cells, FILL_ENGINES = 2 | about 25,000 | 23,433 synthesized, 37,354 routed (own census, without fill and taps), 6,879 of them hold buffers at global routing and 120 from the ECO | over the estimate | bank_18 | d9e7265 |
 | Top cells, banks as macros | about 11,000 | 15,913 synthesized, 23,631 routed (own census, without fill and taps) | over the estimate | top_19 | e612861 |
-| Setup at SS, every mode | 0 ps | bank +18.5 ps; top +30.0 ps; flat +3.8 ps (into the banks +3.8 ps, inside the top +7.4 ps, inside the banks +30.2 ps) | met | signoff on bank_18, top_19; `make flat-timing` | e8cb1ed, e612861 |
-| Hold at SS and FF, every mode | 0 ps | bank +7.0 ps; top +4.2 ps, removal and hold on every reset met; flat +4.2 ps at FF | met | signoff on bank_18, top_19; `make flat-timing` | e8cb1ed, e612861 |
-| Clock trees (own check), SS and FF | skew 111 ps, insertion 555 ps, banks and SRAM pins within 55.5 ps of the mean | bank skew 93.4 / 79.2 ps, insertion 370.8 ps, 2 SRAM pins 2.8 ps outside at SS; top bank registers within (-20.5 to +30.0 ps), skew 153.3 / 118.0 ps, insertion 643.8 / 435.0 ps at scan_lockup_6, staging SRAM pins up to 84.0 ps late at SS | open | `make check-clock-tree` on bank_18, top_19 | e612861 |
+| Setup at SS, every mode | 0 ps | bank +29.2 ps; top +27.8 ps; flat +14.4 ps (across the boundary +25.8 ps, inside the top +14.4 ps, inside the banks +29.2 ps) | met | signoff on bank_20, top_22; `make flat-timing` | 875bdbd, d0981c1 |
+| Hold at SS and FF, every mode | 0 ps | bank +2.6 ps; top +6.5 ps at FF in func, -14.1 ps at FF in shift from `scan_in[2]` on 3 endpoints; flat +3.2 ps at FF | open | signoff on bank_20, top_22; `make flat-timing` | 875bdbd, d0981c1 |
+| Clock trees (own check), SS and FF | skew 111 ps, insertion 555 ps, banks and SRAM pins within 55.5 ps of the mean | bank skew 93.4 / 79.1 ps, insertion 370.8 ps, 2 SRAM pins 1.9 ps outside at SS; top bank registers within (-37.3 to +41.3 ps), skew 106.0 / 75.5 ps, insertion 624.9 / 406.2 ps (scan_lockup_6 at SS), SRAM pins within; 9 clock pins without a clock behind the copied clock gate | open | `make check-clock-tree` on bank_20, top_22 | 875bdbd, d0981c1 |
 | SLVT share at each level | at most 28% | bank 6.1%, top 11.1% | met | `make check-cells` on bank_18, top_19 | e612861 |
 | Scan chains | 32 to 40, within 3% | 32 chains of 734 to 736 flops, 8 bank segments of 654 to 655 | met | `make check-chains` on bank_18, top_19 | e612861 |
 | Lockup latches at every crossing | all | 40: core to bank 24, core to cfg_clk 8, cfg_clk to bank 8 | met | `make check-chains` on top_19 | e612861 |
 | Scan shift through every chain, routed | passes | bank 8 of 8 (783 shift cycles), top 32 of 32 (864 shift cycles), zero delay, Icarus | met | `make gate-sim` on bank_18, top_19 | e612861 |
 | No control output unknown after reset | none | 15 of 15 known, Icarus, routed netlists | met | `make gate-sim` on bank_18, top_19 | e612861 |
-| Static IR drop, bank | 0.6% at the higher power | signoff passes at 67.5 mW; own 0.547% (VDD) and 0.574% (VSS) at 31.5 mW | met | signoff and `make ir-bank` on bank_18 | e8cb1ed |
-| Static IR drop, top | 1.8% at the higher power | signoff 4.83% (VDD) and 5.08% (VSS) at 286.9 mW with each bank at its own run's 67.5 mW; own 2.257% and 2.371% at 140.6 mW at the specification's SRAM figures, on the kit's stock grid | open | signoff and `make ir-top` on top_19 | e612861 |
+| Static IR drop, bank | 0.6% at the higher power | signoff passes at 67.5 mW; own 0.547% (VDD) and 0.574% (VSS) at 31.5 mW | met | signoff and `make ir-bank` on bank_20 | 875bdbd |
+| Static IR drop, top | 1.8% at the higher power | signoff 3.75% (VDD) and 3.66% (VSS) with each bank at its own run's 67.5 mW; own 1.743% and 1.700% at 140.6 mW at the specification's SRAM figures, on the grid of specification section 9.4 | open (signoff) | signoff and `make ir-top` on top_22 | d0981c1 |
 | Routing, DRC, LVS | clean | bank clean; top clean: the router at 0 violations, DRC on 252 windows and LVS without a short | met | signoff on bank_18, top_19 | e8cb1ed, e612861 |
 | Murphi models | under 5 minutes each | 33 s and 215 s, no error | met | `make model` | 9f00182 |
 
@@ -104,61 +95,57 @@ an estimate.
 These are open at this revision. Each has its row in `signoff/pending`.
 
 - The bank's setup and hold, open since bank_12, are closed by the ECO
-  stage (bank_18: setup +18.5 ps, hold +7.0 ps, no slew miss). Before it,
+  stage (bank_20: setup +29.2 ps, hold +2.6 ps, no slew miss). Before it,
   three attempts at the input paths had missed (an ECO that could not be
   routed, registers clocked earlier, a larger minimum input delay; see
-  `runs/bank_15_input_path_trials.rst`). About 7,000 of the bank's 37,354
-  cells are hold buffers.
-- The top's setup and hold are closed by the ECO stage on top_19 (setup
-  +30.0 ps, hold +4.2 ps at FF, every reset's removal and hold met). Its
-  fast-corner session puts delay cells on `cfg_rst_n`, whose hold the
-  flow's two-corner session reads 176 ps too pessimistic, and at the
-  remaining hold misses. Before the stage's first round could run on
-  top_17, `insert_buffer` stopped it in the placer (signal 8), because
-  the placer's grid did not yet exist in the session.
-- One pin over its capacitance limit at the top (`_17646_/Y`, 23.98 fF
-  against 23.04 fF, top_19). The timer's violator list in the ECO session
-  is empty although it reports the slack; fab927e takes the worst pin and
-  buffers its driver, not yet run through a round.
-- The top's own clock-tree check: skew 153.3 ps at SS and 118.0 ps at FF
-  (limit 111 ps), latest leaf 643.8 ps (limit 555 ps) at `scan_lockup_6`,
-  which top_17's tree hung 185 um from the channel buffer (59bb1b7 leaves
-  it on the builder's tree, not yet routed). The staging SRAMs' clock
-  pins stand 84.0 and 66.1 ps after the register mean at SS, behind a
-  BUFx4 that takes 139.8 ps once routed. Port skew passes in sign-off
-  (`runs/top_17_clock_tree.rst`).
-- The bank's views were optimistic at the banks' inputs. Each input had
-  one setup and hold value, taken at an ideal input edge and without the
-  bank's derates, and no slew limit. On top_16 the path into
-  `u_bank3/req_tag[1]` read +14.5 ps in the hierarchical timing and
-  -101.1 ps flat, with 555 ps of slew at the pin. The views now carry
-  tables over the input slew and the slew limit (452690d, 176a4ad), and
-  with them the same path reads -98.8 ps. On top_19 the flat timing and
-  the new views agree that slack passes, and both find the top's nets into
-  the banks too slow: 366 bank pins over 320 ps at SS in sign-off with the
-  new views, 385 pins in the flat netlists (367 behind bank inputs, worst
-  `u_bank2/hold15836/A` at 752.5 ps, and 18 in the top). The bank's
-  constraints assume a repeater near every bank pin, which the top's flow
-  does not place. The flat timing check does not judge slew. The views'
-  outputs and clock insertion are still taken at an ideal clock edge
-  (about 12 ps at the 54 ps edge that the top delivers), and the top's own
-  hand-off views are written the old way.
+  `runs/bank_15_input_path_trials.rst`). About 7,000 of the bank's cells
+  are hold buffers. The ECO stage of fab927e left five pins 3.2 ps over
+  the slew limit at FF (bank_19), so it now repairs to 300 ps.
+- The top's hold in shift from the scan inputs misses by up to 14.1 ps at
+  FF (top_22). The ports' reference register sits earlier in shift than
+  in the flow mode, whose repair therefore saw the paths met. The flow mode
+  gives the scan inputs 30 ps more hold to repair (55f29fa), not yet run.
+- The tree step of this OpenROAD build leaves a copy of the divider's
+  clock gate, `clone_1_u_cfg_clock_gate.u_cell`, with its clock pin
+  undriven, because the gate is off the tree while the builder runs. Eight
+  scan lockups hang on the copy and take no clock, which fails sign-off's
+  structure, crossings and constrained checks and the own clock-tree check
+  (top_22; top_23 and top_24 have the same copy). top_19, built before the
+  machine was replaced, had none. The step that makes the copy is not yet
+  found.
+- The top's own clock-tree check: skew passes at both corners on top_22
+  (106.0 and 75.5 ps) and the SRAM pins are within, but the latest leaf
+  stands at 624.9 ps at SS (limit 555 ps), since the register tree is
+  delayed to meet the bank registers behind 271.2 ps of bank insertion.
+  The tree step balances the four bank pins only to a delay buffer's
+  step, so they spread by about 20 ps (top_22, top_23).
+- Slew at the banks' pins. The bank views carry the input checks over slew
+  and the 320 ps limit (452690d, 176a4ad), and top_22, built on them,
+  has no bank pin over the limit in sign-off. The flat netlists, which the
+  flat timing check now judges for slew and capacitance (fd2fcb2), still
+  show 24 pins over at SS on top_22: the bank outputs drive the strip
+  directly, where the bank is signed off with 10 fF on each output. Every
+  bank pin now gets a repeater beside it (e8c3ca2, 4ed987a). The views'
+  outputs and clock insertion are still taken at an ideal clock edge (about
+  12 ps at the 54 ps edge that the top delivers), and the top's own
+  hand-off views have no input tables.
+- The top's detailed router stops at 21 to 68 violations after 20 passes
+  at the south-east corner of `u_bank1`, where the east ports beside the
+  bank reach the strip. The ECO stage's first round routes them again to 0
+  (top_22, top_23).
 - The top's router leftovers and LVS shorts at u_bank0's east edge are
   gone: each bank's obstructed layers get no global routing capacity, and
   the ECO routes the nets in violation again from new guides (top_15,
   top_16, top_19).
-- Static IR drop at the top is over its share: 4.83% on VDD and 5.08% on
-  VSS in sign-off at 286.9 mW, 2.257% and 2.371% in the own analysis at
-  the specification's SRAM figures (top_19, kit's stock grid). The grid
-  of specification section 9.4 reads 1.743% and 1.700% on a placed
-  database but has not yet been routed; with M7 pairs every 2.7 um it
-  read 1.396% and left 502 overflows at global routing (top_18). Sign-off
-  counts each bank at 67.5 mW, its own run's figure at the kit Liberty's
-  macro power, where the own analysis puts the banks at 31.5 mW. On the
-  stock grid the own analysis misses the share at the specification's
-  power too, so the miss is the design's. Gating the SRAM clocks with their
-  enables would cut that power, and needs the design review that an RTL
-  change of the clock structure requires.
+- Static IR drop at the top is over its share in sign-off: 3.75% on VDD
+  and 3.66% on VSS on top_22, with the grid of specification section 9.4
+  (4.83% and 5.08% on the stock grid of top_19). Sign-off counts each bank
+  at 67.5 mW, its own run's figure at the kit Liberty's macro power, where
+  the own analysis puts the banks at 31.5 mW at the specification's SRAM
+  figures. The own analysis passes there (1.743% and 1.700% at 140.6 mW).
+  Gating the SRAM clocks with their enables would cut the Liberty power,
+  and needs the design review that an RTL change of the clock structure
+  requires.
 - Macro clock gates were specified, reviewed and brought to the tree step
   in a trial, but the tree step's hold repair did not converge with them,
   so they are not in the design (`runs/bank_13_macro_clock_gates.rst`).
@@ -169,8 +156,11 @@ These are open at this revision. Each has its row in `signoff/pending`.
   changes, which read 28 ps of setup short once routed (bank_17), so the
   bank runs a second round with a 30 ps margin.
 - The stage has not yet run inside one whole `make signoff` from a clean
-  checkout: bank_17, bank_18, top_15, top_16 and top_19 were run by hand,
-  the same scripts and settings, on copies of clean_02's databases.
+  checkout. bank_19 and bank_20 ran it through `make bank-final` from a
+  clean checkout, the bank_20 round after the pre-ECO database was made
+  again. top_22 and top_23 were built by `make` in trial folders whose
+  first bank views came from the bank's placement and tree step, so
+  top_22's database kept the placed view's LEF.
 - FastRoute takes the banks' M6 obstruction as a block of M7 while M7 is
   its top routing layer. The top's global routing step therefore names M8
   as the top layer with no capacity (see `runs/top_07_routing_over_banks.rst`).
