@@ -99,8 +99,51 @@ The slow corner's split had taken the pin off its net, and the fast
 session's edit for the same pin then failed. The splits now follow the
 fast-corner edits. top_23 has no sign-off figures.
 
-4 Not run
----------
+4 Whole sign-off and own checks of top_22
+-----------------------------------------
 
-DRC, LVS, IR, the bench on the netlists and the rest of sign-off were not
-run on top_22 unless section 5 gives them. top_23 was not judged at all.
+``signoff run signoff/mpc_top.toml -j 8`` on top_22 with bank_20 ended
+SIGNOFF FAIL with 19 checks passed::
+
+   SIGNOFF FAIL mpc_top (not signed off): 19 passed; failed: structure, crossings, macros,
+   drc, lvs, slack, electrical, constrained, record; open: ir
+
+The failures have four causes, given in the following table.
+
+==================================  =================================================
+Check                               Cause
+==================================  =================================================
+slack                               hold in shift from ``scan_in[2]`` (section 2)
+structure, crossings, constrained,  ``clone_1_u_cfg_clock_gate.u_cell``, a copy of the
+record                              divider's clock gate made in the tree step, has an
+                                    undriven clock pin; 8 scan lockups hang on it and
+                                    take no clock (record: 692 excepted endpoints
+                                    against 716)
+macros, lvs, drc                    the trial folder kept the LEF of the bank's placed
+                                    view, whose implant obstructions start at 0.54 um
+                                    where the routed bank's start at 0.097 um, so the
+                                    bank is not drawn as its library says; the DRC rules
+                                    passed on 252 windows
+electrical                          only the pending row, which nothing fails under
+==================================  =================================================
+
+The copied clock gate is in top_23 and top_24 as well, from their tree
+step. Routing, power, the bench on the netlist, coverage, mutants, clocks,
+equivalence, levels and the rest passed. IR read 3.75% on VDD and 3.66% on
+VSS at 286.8 mW (top_19: 4.83% and 5.08%).
+
+The own checks on the same databases:
+
+- Flat timing passes setup (+14.4 ps at SS) and hold (+3.2 ps at FF) in
+  every mode, and fails electrical at SS in every mode (24 pins, section 2).
+- IR passes at the specification's figures: 1.743% on VDD and 1.700% on
+  VSS at 140.6 mW, worst at ``u_bank2`` and ``u_bank3``. The bank passes
+  at 0.547% and 0.574%.
+- The clock-tree check passes skew (106.0 ps at SS, 75.5 ps at FF), the
+  SRAM pins and the bank registers (-37.3 to +41.3 ps from the top's
+  mean). The latest leaf is 624.9 ps at SS at ``scan_lockup_6`` (limit
+  555 ps), and 9 clock pins have no clock, behind the copied gate.
+- The bank's scan_in proof passes on bank_20 (8 of 8 inputs).
+
+Chains, cells, the gate-level runs and the planted failures were not run on
+top_22. top_23 was not judged by sign-off.

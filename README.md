@@ -84,7 +84,7 @@ sources. Runs named bank_NN and top_NN are rows of `runs/README.rst`;
 | No control output unknown after reset | none | 15 of 15 known, Icarus, routed netlists | met | `make gate-sim` on bank_18, top_19 | e612861 |
 | Static IR drop, bank | 0.6% at the higher power | signoff passes at 67.5 mW; own 0.547% (VDD) and 0.574% (VSS) at 31.5 mW | met | signoff and `make ir-bank` on bank_20 | 875bdbd |
 | Static IR drop, top | 1.8% at the higher power | signoff 3.75% (VDD) and 3.66% (VSS) with each bank at its own run's 67.5 mW; own 1.743% and 1.700% at 140.6 mW at the specification's SRAM figures, on the grid of specification section 9.4 | open (signoff) | signoff and `make ir-top` on top_22 | d0981c1 |
-| Routing, DRC, LVS | clean | bank clean; top clean: the router at 0 violations, DRC on 252 windows and LVS without a short | met | signoff on bank_18, top_19 | e8cb1ed, e612861 |
+| Routing, DRC, LVS | clean | bank clean (bank_20); top_19 clean, the router at 0 violations, DRC on 252 windows and LVS without a short; top_22 routes clean and passes the DRC rules on 252 windows, but its trial folder kept the placed bank view's LEF, so DRC and LVS fail on the bank's cell | met on top_19, open on top_22 | signoff on bank_20, top_19, top_22 | 875bdbd, e612861, d0981c1 |
 | Murphi models | under 5 minutes each | 33 s and 215 s, no error | met | `make model` | 9f00182 |
 
 Every timing and power figure rests on the typical-only SRAM views, so it is
