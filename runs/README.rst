@@ -203,8 +203,8 @@ Record                                  Decision
 ``mpc_bank_placed.png`` shows the placed bank of bank_05 and
 ``mpc_top_placed.png`` the placed top of top_04, each with the cell density
 as a heat map over the macros and the pins. ``mpc_bank_routed.png`` and
-``mpc_top_routed.png`` show the routed bank of bank_18 and the routed top of
-top_19 in the same way (``make bank-image``, ``make top-image``).
+``mpc_top_routed.png`` show the routed bank of bank_20 and the routed top of
+top_22 in the same way (``make bank-image``, ``make top-image``).
 
 4 Sign-off figures
 ------------------

@@ -9,7 +9,7 @@ design is built in ASAP7 at 900 MHz as four identical hardened bank partitions
 (`mpc_bank`, 16 SRAM macros each) under a top (`mpc_top`, three SRAM macros),
 with scan, March C- MBIST of all 67 macros and an IEEE 1149.1 TAP.
 
-![Routed top level, run top_19](runs/mpc_top_routed.png)
+![Routed top level, run top_22](runs/mpc_top_routed.png)
 
 The design is **not signed off**, and release 1.0 is not cut. The bank
 partition signs off: `signoff run signoff/mpc_bank.toml` on bank_20 at
