@@ -192,9 +192,9 @@ The test command is `make ci`. It runs the function checks of `signoff` at
 both levels (lock, design, bench, coverage, mutants), the bank's flow through
 global placement with its views, the top's synthesis, the early sign-off of
 both levels and the floorplan check with its planted failure. `.ci/run`
-installs what CI needs and calls it. A run from a clean clone at 441b395
-with an empty HOME passed in 24 minutes on this machine, beside two top
-runs.
+installs what CI needs and calls it. A run from a clean clone at a743157
+with an empty HOME passed in 16 minutes on this machine, beside a top
+sign-off and a top flow run.
 
 | Target | Result |
 |---|---|
