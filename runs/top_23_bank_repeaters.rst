@@ -147,3 +147,24 @@ The own checks on the same databases:
 
 Chains, cells, the gate-level runs and the planted failures were not run on
 top_22. top_23 was not judged by sign-off.
+
+5 The copied clock gate
+-----------------------
+
+The tree builder copies a clock gate whose sinks lie in clusters farther
+apart than its maximum wire length, and connects the copy's inputs to the
+gate's input nets. The tree step takes the divider's gate off the tree
+while the builder runs, so the copy gets no clock. The builder leaves a
+fixed gate alone, so one trial held the gate FIRM during the tree step, on
+top_24's placement. It was stopped after the tree step's own lines, and
+the change was not kept::
+
+   [INFO FLW-0941] Bank pins at 302.7 300.8 308.2 302.8 ps with 271.2 ps inside, flops at 566.8 ps, after 13 delay buffers.
+   [INFO FLW-0942] Clock gate on clk, cfg_clk flops at 628.9 ps, after 0 delay buffers.
+
+The uncopied cfg_clk tree reached the far lockups as well, and its flops
+stood 62 ps after the core registers with the gate at the clock root. The
+core registers came 40 ps later than on top_24 (527.2 ps), and the first
+hold repair read -196.4 ps. The copy serves the far lockups well. It needs
+its clock pin connected with the gate's after the tree, and the SDC must
+name its output as a source of cfg_clk. That is not yet written.
