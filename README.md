@@ -111,8 +111,12 @@ These are open at this revision. Each has its row in `signoff/pending`.
   scan lockups hang on the copy and take no clock, which fails sign-off's
   structure, crossings and constrained checks and the own clock-tree check
   (top_22; top_23 and top_24 have the same copy). top_19, built before the
-  machine was replaced, had none. The step that makes the copy is not yet
-  found.
+  machine was replaced, had none. The builder copies a gate whose sinks lie
+  in far clusters, and skips a fixed one. Holding the gate fixed left the
+  cfg_clk flops 62 ps after the core registers, so the copy is to be kept
+  and its clock pin connected with the gate's after the tree, with the SDC
+  naming its output as a source of cfg_clk. That is not yet written
+  (`runs/top_23_bank_repeaters.rst`, section 5).
 - The top's own clock-tree check: skew passes at both corners on top_22
   (106.0 and 75.5 ps) and the SRAM pins are within, but the latest leaf
   stands at 624.9 ps at SS (limit 555 ps), since the register tree is
