@@ -40,9 +40,12 @@ if {$mode eq "shift"} {
 }
 # The gate passes every other high phase of core_clk, so cfg_clk rises on
 # core edges 1 and 5 and falls on edge 2. While shifting, scan_en opens the
-# gate on every edge.
+# gate on every edge. The clock tree builder may copy the gate for far sinks
+# (clone_N_ before its name), with the same enables: each copy's output is a
+# source of cfg_clk as well.
+set cfg_sources [concat [get_pins $cfg_gate/GCLK] [get_pins -quiet clone_*_$cfg_gate/GCLK]]
 create_generated_clock -name cfg_clk -source [get_ports clk] -master_clock core_clk \
-  -edges $cfg_edges [get_pins $cfg_gate/GCLK]
+  -edges $cfg_edges $cfg_sources
 
 # tck
 set tck_period 20000

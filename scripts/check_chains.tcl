@@ -118,7 +118,8 @@ proc tree_of {inst} {
     }
     set source [$driver getInst]
     set master [[$source getMaster] getName]
-    if {[$source getName] eq $cfg_clock_gate} {
+    # The clock tree builder may copy the gate (clone_N_ before its name).
+    if {[$source getName] eq $cfg_clock_gate || [string match clone_*_$cfg_clock_gate [$source getName]]} {
       set tree cfg_clk
       break
     }

@@ -90,8 +90,9 @@ proc clock_of {inst} {
     }
     set source [$driver getInst]
     set master [[$source getMaster] getName]
-    if {[$source getName] eq $cfg_clock_gate} {
-      set tree [list cfg_clk "pin:$cfg_clock_gate/[[$driver getMTerm] getName]"]
+    # The clock tree builder may copy the gate (clone_N_ before its name).
+    if {[$source getName] eq $cfg_clock_gate || [string match clone_*_$cfg_clock_gate [$source getName]]} {
+      set tree [list cfg_clk "pin:[$source getName]/[[$driver getMTerm] getName]"]
       break
     }
     if {[string match ICG* $master]} {

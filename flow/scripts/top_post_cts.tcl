@@ -162,45 +162,125 @@ if {[llength $::channel_clock_pins]} {
 }
 
 # -----------------------------------------------------------------------------
-# Divider clock gate
+# Divider clock gate and its copies
 # -----------------------------------------------------------------------------
-# The gate is first hung on the leaf net of its nearest flop, which gives the
-# delay of the gate and the cfg_clk tree. It then moves up that flop's
-# branch until cfg_clk arrives no later than the flops, and is padded with
-# buffers. The upper nets of the tree have their drivers far from the gate,
-# so each step is measured with its wire.
+# The tree builder copies the gate for sinks of cfg_clk in far clusters
+# (clone_1_u_cfg_clock_gate.u_cell with 8 scan lockups in top_22), and the
+# copy's CLK is left unconnected, since the gate is off the tree while the
+# builder runs. Held fixed, the gate is not copied, but its one tree then put
+# the cfg_clk flops 62 ps after the core registers (trial on top_24's
+# placement). Each copy shares the gate's enables and is hung on the tree
+# like the gate. The SDC makes every copy's output a source of cfg_clk.
+#
+# A gate is first hung on the leaf net of its nearest flop, which gives the
+# delay of the gate and its own tree. It then moves up that flop's branch
+# until its sinks are clocked no later than the core registers, and is padded
+# with buffers. The upper nets of the tree have their drivers far from the
+# gate, so each step is measured with its wire.
 lassign $::clock_gate_pin gate_name gate_pin_name flops
 set gate     [$block findInst $gate_name]
 set gate_pin [$gate findITerm $gate_pin_name]
-lassign [$gate getLocation] gate_x gate_y
-set nearest ""
-set nearest_distance 0
-foreach flop_name $flops {
-  lassign [[$block findInst $flop_name] getLocation] x y
-  set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
-  if {$nearest eq "" || $distance < $nearest_distance} {
-    set nearest [$block findInst $flop_name]
-    set nearest_distance $distance
-  }
-}
-set cfg_registers [all_registers -clock cfg_clk -edge_triggered -clock_pins]
-set gate_clock    [get_pins $gate_name/$gate_pin_name]
+set enable   [[$gate findITerm ENA] getNet]
 
-set net [[$nearest findITerm CLK] getNet]
-while {1} {
-  $gate_pin connect $net
-  estimate_parasitics -placement
-  set driver [$net getFirstOutput]
-  if {[mean_arrival $cfg_registers] <= $register_arrival || $driver eq "NULL"} {
-    break
+set gates [list [list $gate_name $flops]]
+set register_insts {}
+foreach pin $registers {
+  lappend register_insts [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+}
+foreach inst [$block getInsts] {
+  if {$inst eq $gate || [[$inst getMaster] getName] ne [[$gate getMaster] getName]
+      || [[$inst findITerm ENA] getNet] ne $enable} {
+    continue
   }
-  foreach iterm [[$driver getInst] getITerms] {
-    if {[$iterm isInputSignal]} {
-      set net [$iterm getNet]
+  if {[[$inst findITerm $gate_pin_name] getNet] ne "NULL"} {
+    utl::error FLW 947 "Copy [$inst getName] of $gate_name already has a clock."
+  }
+  lassign [$inst getLocation] copy_x copy_y
+  set nearest ""
+  set nearest_distance 0
+  foreach register $register_insts {
+    lassign [$register getLocation] x y
+    set distance [expr {abs($x - $copy_x) + abs($y - $copy_y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $register
+      set nearest_distance $distance
     }
   }
+  [$inst findITerm $gate_pin_name] connect [[$nearest findITerm CLK] getNet]
+  lappend gates [list [$inst getName] [list [$nearest getName]]]
 }
-set gate_net [$net getName]
+utl::info FLW 948 "[expr {[llength $gates] - 1}] copies of $gate_name from the tree builder."
+
+# With every copy clocked, the SDC gives cfg_clk to the copies' sinks.
+set ::clock_tree_built 1
+read_sdc $::env(MPC_SDC_FILE)
+
+# Clock pins of the registers and latches behind a gate, through its buffers
+set sink_pins {}
+foreach pin [all_registers -clock_pins] {
+  dict set sink_pins [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] $pin
+}
+proc gate_sinks {inst} {
+  upvar sink_pins sink_pins
+  set pins {}
+  set pending [list [[$inst findITerm GCLK] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set sink [$iterm getInst]
+      if {[regexp {^(BUF|HB|INV)} [[$sink getMaster] getName]]} {
+        set output [[$sink findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      } elseif {[dict exists $sink_pins [$sink getName]]} {
+        lappend pins [dict get $sink_pins [$sink getName]]
+      }
+    }
+  }
+  return $pins
+}
+
+set gate_entries {}
+foreach entry $gates {
+  lassign $entry name start_flops
+  set inst [$block findInst $name]
+  set pin  [$inst findITerm $gate_pin_name]
+  set sinks [gate_sinks $inst]
+  if {![llength $sinks]} {
+    utl::error FLW 949 "No register or latch behind $name."
+  }
+  lassign [$inst getLocation] inst_x inst_y
+  set nearest ""
+  set nearest_distance 0
+  foreach flop_name $start_flops {
+    lassign [[$block findInst $flop_name] getLocation] x y
+    set distance [expr {abs($x - $inst_x) + abs($y - $inst_y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest [$block findInst $flop_name]
+      set nearest_distance $distance
+    }
+  }
+  set net [[$nearest findITerm CLK] getNet]
+  while {1} {
+    $pin connect $net
+    estimate_parasitics -placement
+    set driver [$net getFirstOutput]
+    if {[mean_arrival $sinks] <= $register_arrival || $driver eq "NULL"} {
+      break
+    }
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  lappend gate_entries [list $name [get_pins $name/$gate_pin_name] $sinks [$net getName]]
+}
 
 # -----------------------------------------------------------------------------
 # Register tree balance
@@ -391,8 +471,13 @@ if {[llength $::channel_clock_pins]} {
     [llength $::channel_clock_pins] [mean_arrival $channel_pins] $added]
 }
 
-set added [delay_to_target $gate_clock $cfg_registers $register_arrival cfg_clk_delay]
-utl::info FLW 942 [format "Clock gate on %s, cfg_clk flops at %.1f ps, after %d delay buffers." \
-  $gate_net [mean_arrival $cfg_registers] $added]
+set index 0
+foreach entry $gate_entries {
+  lassign $entry name gate_clock sinks gate_net
+  set added [delay_to_target $gate_clock $sinks $register_arrival cfg_clk_delay_$index]
+  utl::info FLW 942 [format "Clock gate %s on %s, its %d sinks at %.1f ps, after %d delay buffers." \
+    $name $gate_net [llength $sinks] [mean_arrival $sinks] $added]
+  incr index
+}
 
 source $::env(FLOW_SCRIPTS)/post_cts.tcl
