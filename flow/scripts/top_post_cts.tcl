@@ -245,6 +245,62 @@ proc gate_sinks {inst} {
   return $pins
 }
 
+# A copy's sinks are spread along the channel (134 um of wire behind an
+# ICGx1 in top_26, 316 ps of slew at SS), and the builder leaves its output
+# net unbuffered. Each copy is sized up to ICGx4 of the same function, and
+# each group of its sinks beyond the span gets a buffer among them.
+set copy_span [expr {40 * $dbu}]
+set copy_buffer BUFx4_ASAP7_75t_$vt
+set copy_buffers 0
+foreach entry [lrange $gates 1 end] {
+  set inst [$block findInst [lindex $entry 0]]
+  $inst swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+  lassign [$inst getLocation] copy_x copy_y
+  set far {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - $copy_x) + abs($y - $copy_y) > $copy_span} {
+      lappend far $iterm
+    }
+  }
+  while {[llength $far]} {
+    lassign [[[lindex $far 0] getInst] getLocation] first_x first_y
+    set group {}
+    set rest {}
+    foreach iterm $far {
+      lassign [[$iterm getInst] getLocation] x y
+      if {abs($x - $first_x) + abs($y - $first_y) <= $copy_span} {
+        lappend group $iterm
+      } else {
+        lappend rest $iterm
+      }
+    }
+    set far $rest
+    set load_pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $group {
+      set name [[$iterm getInst] getName]
+      if {![dict exists $sink_pins $name]} {
+        utl::error FLW 950 "Sink $name of [$inst getName] is no register or latch."
+      }
+      lappend load_pins [dict get $sink_pins $name]
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength $group]
+    estimate_parasitics -placement
+    insert_buffer -buffer_cell $copy_buffer -load_pins $load_pins -buffer_name copy_clock_buffer_$copy_buffers \
+      -location [list [expr {$sum_x / $count / double($dbu)}] [expr {$sum_y / $count / double($dbu)}]]
+    incr copy_buffers
+  }
+}
+utl::info FLW 951 "$copy_buffers buffers at the far sinks of the gate's copies."
+
 set gate_entries {}
 foreach entry $gates {
   lassign $entry name start_flops
@@ -273,11 +329,18 @@ foreach entry $gates {
     if {[mean_arrival $sinks] <= $register_arrival || $driver eq "NULL"} {
       break
     }
+    # Never on the port net, where the root's delay buffers would go in
+    # ahead of the gate too.
+    set above ""
     foreach iterm [[$driver getInst] getITerms] {
       if {[$iterm isInputSignal]} {
-        set net [$iterm getNet]
+        set above [$iterm getNet]
       }
     }
+    if {$above eq "" || $above eq $port_net} {
+      break
+    }
+    set net $above
   }
   lappend gate_entries [list $name [get_pins $name/$gate_pin_name] $sinks [$net getName]]
 }
@@ -444,7 +507,8 @@ set bank_arrival [mean_arrival $pins]
 set tree_roots {}
 set bank_root [$block findInst bank_clk_root]
 foreach iterm [$port_net getITerms] {
-  if {[$iterm isInputSignal] && [$iterm getInst] ne $bank_root} {
+  if {[$iterm isInputSignal] && [$iterm getInst] ne $bank_root
+      && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
     lappend tree_roots [get_pins [$iterm getName]]
   }
 }
