@@ -211,12 +211,15 @@ handoff-files:
 	cp $(HANDOFF_BANK_VIEWS)/mpc_bank.lef $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_BANK_VIEWS)/mpc_bank_$(corner).lib) \
 	  $(HANDOFF)/mpc_bank/
 
-# Top abstract and timing models, one corner a session
-	for corner in $(VIEW_CORNERS); do \
-	  $(call handoff_session,mpc_top_$$corner,HANDOFF_LEVEL=mpc_top HANDOFF_CORNER=$$corner \
+# Top abstract and timing models, one corner a session, the three side by
+# side: the input checks take about 23 minutes a corner
+	pids=; for corner in $(VIEW_CORNERS); do \
+	  ( $(call handoff_session,mpc_top_$$corner,HANDOFF_LEVEL=mpc_top HANDOFF_CORNER=$$corner \
 	    HANDOFF_ODB=$(HANDOFF)/mpc_top/mpc_top.odb HANDOFF_SPEF=$(HANDOFF)/mpc_top/mpc_top.spef \
-	    HANDOFF_BANK_VIEWS=$(HANDOFF)/mpc_bank HANDOFF_OUT=$(HANDOFF)/mpc_top,scripts/write_handoff_views.tcl); \
-	done
+	    HANDOFF_BANK_VIEWS=$(HANDOFF)/mpc_bank HANDOFF_OUT=$(HANDOFF)/mpc_top,scripts/write_handoff_views.tcl) ) & \
+	  pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
 
 # Constraints, one mode a session
 	for level in mpc_bank mpc_top; do \

@@ -280,6 +280,14 @@ TAP instruction list   instructions, codes and data registers
 Manifest               every file with its size, checksum, commit and run
 =====================  =========================================================
 
+The Liberty views of both levels carry each input's setup and hold as
+tables over the clock and data slews, timed with the derates. Those of the
+top's AXI4-Lite inputs, which only the internal ``cfg_clk`` captures, are
+written against ``clk`` and hold at every ``clk`` edge, while ``cfg_clk``
+captures at every second one. A chip-level timing run with the top's view
+must therefore give the ``axil_*`` inputs a setup multicycle of two ``clk``
+periods and a hold multicycle of one.
+
 12 Figures Resting on Typical SRAM Views
 ========================================
 

@@ -125,18 +125,31 @@ set ::clock_tree_built 1
 set ::env(MPC_VIEWS) 1
 
 # The top SDC has no switch for its port drivers, which the model would
-# count into every arc of the clock port, so they are dropped here.
-rename set_driving_cell handoff_set_driving_cell
-proc set_driving_cell {args} {}
+# count into every arc of the clock port, so they are dropped here. The port
+# budgets are dropped too, as in write_views.tcl: the model sets them aside,
+# and the input checks below time every input from the clock edge, which the
+# reference-pin guard of at_mean_arrival would refuse over a budget.
+foreach command {set_driving_cell set_input_delay set_output_delay} {
+  rename $command handoff_$command
+  proc $command {args} {}
+}
 read_sdc $root/constraints/$level.sdc
-rename set_driving_cell {}
-rename handoff_set_driving_cell set_driving_cell
+foreach command {set_driving_cell set_input_delay set_output_delay} {
+  rename $command {}
+  rename handoff_$command $command
+}
 
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
-write_timing_model -scene $corner $out/${level}_$corner.lib
-puts "write_handoff_views $level: $out/${level}_$corner.lib"
+set view $out/${level}_$corner.lib
+write_timing_model -scene $corner $view
+
+# Input checks over slew, as in the bank's views. The slew limit on the
+# input pins is the kit's default_max_transition, the same at SS, TT and FF.
+set ::env(VIEW_MAX_TRANSITION) 320
+source $root/flow/scripts/view_input_checks.tcl
+puts "write_handoff_views $level: $view"
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/$level.lef
   puts "write_handoff_views $level: $out/$level.lef"

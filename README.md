@@ -131,8 +131,11 @@ These are open at this revision. Each has its row in `signoff/pending`.
   directly, where the bank is signed off with 10 fF on each output. Every
   bank pin now gets a repeater beside it (e8c3ca2, 4ed987a). The views'
   outputs and clock insertion are still taken at an ideal clock edge (about
-  12 ps at the 54 ps edge that the top delivers), and the top's own
-  hand-off views have no input tables.
+  12 ps at the 54 ps edge that the top delivers). The top's own hand-off
+  views carry the input tables too, against `clk` and `tck`. Those of the
+  AXI4-Lite inputs, which cfg_clk alone captures, are added against `clk`,
+  since write_timing_model leaves them out; they hold at every `clk` edge,
+  while cfg_clk captures at every second one.
 - The top's detailed router stops at 21 to 68 violations after 20 passes
   at the south-east corner of `u_bank1`, where the east ports beside the
   bank reach the strip. The ECO stage's first round routes them again to 0
