@@ -42,8 +42,17 @@ if {$mode eq "shift"} {
 # core edges 1 and 5 and falls on edge 2. While shifting, scan_en opens the
 # gate on every edge. The clock tree builder may copy the gate for far sinks
 # (clone_N_ before its name), with the same enables: each copy's output is a
-# source of cfg_clk as well.
-set cfg_sources [concat [get_pins $cfg_gate/GCLK] [get_pins -quiet clone_*_$cfg_gate/GCLK]]
+# source of cfg_clk as well. The flow mode leaves the copies out. With two
+# sources and both corners loaded, cfg_clk's capture latency at the fast
+# corner took the slow corner's delays, and the flow read -107.1 ps of hold
+# into the configuration registers where a fast-corner session reads
+# +81.5 ps (top_27's tree step). There the copies pass core_clk, whose edges
+# are cfg_clk's in shift, the only mode in which their sinks, the scan
+# lockups, are used.
+set cfg_sources [get_pins $cfg_gate/GCLK]
+if {$mode ne "flow"} {
+  set cfg_sources [concat $cfg_sources [get_pins -quiet clone_*_$cfg_gate/GCLK]]
+}
 create_generated_clock -name cfg_clk -source [get_ports clk] -master_clock core_clk \
   -edges $cfg_edges $cfg_sources
 

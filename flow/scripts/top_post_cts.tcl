@@ -211,10 +211,6 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 948 "[expr {[llength $gates] - 1}] copies of $gate_name from the tree builder."
 
-# With every copy clocked, the SDC gives cfg_clk to the copies' sinks.
-set ::clock_tree_built 1
-read_sdc $::env(MPC_SDC_FILE)
-
 # Clock pins of the registers and latches behind a gate, through its buffers
 set sink_pins {}
 foreach pin [all_registers -clock_pins] {
