@@ -128,6 +128,17 @@ for {set round 1} {$round <= 3} {incr round} {
     lappend pins $pin
   }
   foreach pin $pins {
+    # A bank input's net from its repeater is kept from repair, and a
+    # buffer on it stopped the round (RSZ-3017 at u_bank1/fill_beat_data[9],
+    # top_27). The delay cell goes ahead of the repeater instead.
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net ne "NULL" && [$net isDoNotTouch]} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        utl::error FLW 977 "[get_full_name $pin] is on a net kept from repair without a driving cell."
+      }
+      set pin [get_pins [[$driver getInst] getName]/A]
+    }
     set index [incr inserted]
     edit [format "insert_buffer -buffer_cell %s -load_pins \[get_pins %s\] -location {%s} -buffer_name eco_delay_%d -net_name eco_delay_net_%d" \
       $delay_cell [list [pin_names [list $pin]]] [location [list $pin]] $index $index]
