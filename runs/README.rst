@@ -67,6 +67,10 @@ bank_19  13:35, FE 2        211.68 x 105.84  6 ECO 2      25.4      0         2.
 bank_20  13:35, FE 2        211.68 x 105.84  6 ECO 2      29.2      0         2.6       -         0         5,142       -      -
 top_22   08:48, bank_19     443.36 x 277.68  6 ECO 2      27.8      0         -14.1     159       0         -           -      -
 top_23   08:48, bank_19     443.36 x 277.68  6 ECO 1      -         -         -         113       0         -           -      -
+top_26   08:48, bank_20     443.36 x 277.68  6 routed     -         -         -         -         0         -           -      -
+top_27   08:48, bank_20     443.36 x 277.68  6 ECO 2      29.3      0         0.7       -         1         3,386       -      25,739
+bank_21  13:35, FE 2        211.68 x 105.84  6 ECO 2      29.2      0         2.6       -         0         5,142       -      -
+top_28   08:48, bank_21     443.36 x 277.68  6 ECO 2      23.0      0         -5.6      -         0         3,367       -      25,451
 =======  =================  ===============  ===========  ========  ========  ========  ========  =======  ==========  =====  ======
 
 FE is FILL_ENGINES, and the RTL column gives the time of the newest source
@@ -116,7 +120,12 @@ with the ECO stage run again at the slew target of 875bdbd
 on bank_19's routed views with the grid of 8104cff, top_23 with repeaters at
 the bank inputs; top_22 is read by sign-off's slack, clocks and electrical
 checks with bank_20, and top_23 stopped in its second ECO round
-(``top_23_bank_repeaters.rst``). Their overflow is the global router's count
+(``top_23_bank_repeaters.rst``). top_26 and top_27 were built from
+top_24's placement with the copied clock gate clocked, top_26 read by
+sign-off's structure, crossings and constrained checks before its ECO
+(``top_27_clock_gate_copy.rst``). bank_21 and top_28 come from one whole
+``make signoff`` in a clean clone; bank_21 is identical to bank_20
+(``clean_03_make_signoff.rst``). Their overflow is the global router's count
 before repair. Their DRC
 column is the router's count after the ECO's rerouting, their TNS the sum
 of the setup misses that sign-off reports at SS in func, their WNS the
@@ -195,6 +204,12 @@ Record                                  Decision
 ``top_23_bank_repeaters.rst``           Flat slew judged; a repeater beside every bank
                                         pin; top on the routed views passes clocks and
                                         electrical (top_22, top_23)
+``top_27_clock_gate_copy.rst``          The tree builder's copy of the divider's clock
+                                        gate clocked and buffered; structure, crossings,
+                                        slack, clocks and flat timing pass (top_26, top_27)
+``clean_03_make_signoff.rst``           Whole make signoff from a clean clone: bank signs
+                                        off, top misses clock slew, one slew pin and
+                                        shift hold by a few ps (bank_21, top_28, top_29)
 ======================================  =====================================================
 
 3 Pictures
@@ -204,15 +219,12 @@ Record                                  Decision
 ``mpc_top_placed.png`` the placed top of top_04, each with the cell density
 as a heat map over the macros and the pins. ``mpc_bank_routed.png`` and
 ``mpc_top_routed.png`` show the routed bank of bank_20 and the routed top of
-top_22 in the same way (``make bank-image``, ``make top-image``).
+top_28 in the same way (``make bank-image``, ``make top-image``).
 
 4 Sign-off figures
 ------------------
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of each
-level (bank_20 at 875bdbd and top_19 at e612861), written by
-``signoff run --record``. The check ``record`` of later runs holds their
-figures to it. top_19's setup, hold and cell area were renewed by a run of
-its slack, clocks, electrical, placement and size checks with
-``--record``, after its whole run had failed ``record`` on those three
-figures alone.
+level, written by ``signoff run --record`` inside ``make signoff`` at
+ff3f107 (bank_21 and top_28, ``clean_03_make_signoff.rst``). The check
+``record`` of later runs holds their figures to it.
