@@ -25,7 +25,7 @@ bank sign-off (4 threads)   06:16       31 min
 top, synthesis to GDS       06:16       1 h 26 min, two ECO rounds included
 hand-off views, read back   07:42       16 min
 top sign-off (8 threads)    07:58       32 min
-own checks                  08:30       running when this record was written
+own checks                  08:30       40 min
 ==========================  ==========  ==========
 
 2 Bank
@@ -93,9 +93,52 @@ the same settings was tried on a copy of top_28 (top_29, section 4).
 -----------------
 
 top_29 is top_28 after one more ECO round with a 30 ps setup margin, run by
-hand with the stage's own commands. The fast-corner session found nothing
-to do, and the round's repair read the same as the second::
+hand with the stage's own commands on a copy. The round's repair read the
+same as the second::
 
    [INFO FLW-0971] Hold round 1: 0 pins under the margin of 5 ps get a delay cell.
    [INFO FLW-0960] Routed: setup 23.0 ps and hold -17.1 ps in func, ... 29 slew violations.
    [INFO FLW-0960] Repaired: setup 33.9 ps and hold 10.0 ps in func, ... 28 slew violations.
+
+Sign-off on top_29 (with the pending rows of this commit) ended SIGNOFF
+FAIL with 25 checks passed, on slack, clocks and record, with IR open. It
+passed electrical, with setup at +28.3 ps, but kept the clock slew
+(67.6 ps at TT on the same 4 pins) and the shift hold (-5.6 ps). A session of the flow
+at one corner on top_29's extraction read both:
+
+- The 4 clock pins stand at 71.9 to 72.2 ps at SS, over the ECO's 70 ps,
+  but the round looks for them only on the estimates after its edits,
+  where they read under it. Taking them on the extraction as well found
+  all four (FLW-0967) in a fourth round on a copy, which had not been
+  routed and judged at the end of this record.
+- The hold miss is a scan path, from ``u_response_merge.queue[134]`` into
+  the scan mux of ``lookup_resp_entry[30]``. The ECO's fast-corner
+  session times the capture mode, where scan_en is 0, so it never sees
+  it. Freeing scan_en there for a second set of hold rounds found 33, 70
+  and 42 pins in turn and left -24.7 ps with setup at -564.7 ps, so that
+  change was dropped.
+
+5 Own checks
+------------
+
+``make -k checks`` in the same run on bank_21 and top_28:
+
+- Floorplan, chains, cells, MBIST map, scan input proof and every planted
+  failure pass.
+- Gate-level runs on the routed netlists: scan shift through all 32 top
+  chains (864 cycles) and 8 bank chains (783 cycles), every control output
+  known after reset, and MBIST from the TAP in 20,493 core cycles with no
+  fail bit through the TAP and AXI4-Lite; with a fault planted in
+  ``u_bank2.u_data3``, fail bit 35 alone through both.
+- IR at the specification's figures: bank 0.547% and 0.574% at 31.5 mW,
+  top 1.743% and 1.700% at 141.3 mW.
+- Clock trees: skew passes at both levels (top 89.0 / 94.9 ps), the bank
+  registers and SRAM pins are within at the top, and every clock pin is
+  clocked. Open: u_tag7's SRAM pins in the bank (260.9 ps against a mean
+  of 318.3 ps, as bank_20) and the top's insertion, 579.6 ps at SS
+  (limit 555 ps).
+- Flat timing: setup +1.3 ps at SS, hold met in every mode at SS and in
+  func at FF; the 321.6 ps slew pin in every mode at SS, and -5.6 ps of
+  hold in shift at FF, as in sign-off.
+
+The target ``signoff`` ended with an error, as it must while a check fails.

@@ -57,23 +57,23 @@ sources. Runs named bank_NN and top_NN are rows of `runs/README.rst`;
 | Requests per cycle, hits, two banks | at least 2.0 | 2.0 | met | bench `+test=workload` | 8a5754a |
 | Requests per cycle, hits, one bank | at least 1.0 | 1.0 | met | bench `+test=workload` | 8a5754a |
 | MBIST of 67 macros from the TAP, RTL | at most 50,000 cycles | 20,493 | met | bench `+test=mbist` | 8a5754a |
-| MBIST on the routed netlists | passes within 50,000 cycles | 20,493 cycles, no fail bit among 67 macros through the TAP and AXI4-Lite; a fault planted in u_bank2.u_data3 shows fail bit 35 alone through both | met | `make gate-sim` on bank_18, top_19 | e612861 |
+| MBIST on the routed netlists | passes within 50,000 cycles | 20,493 cycles, no fail bit among 67 macros through the TAP and AXI4-Lite; a fault planted in u_bank2.u_data3 shows fail bit 35 alone through both | met | `make gate-sim` on bank_21, top_28 | ff3f107 |
 | Coverage, lines and branches | at least 90% | bank 100% and 100%, top 100% and 100% | met | signoff on bank_18, top_19 | e8cb1ed, e612861 |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | bank 30/30 and 20/20, top 27/30 and 15/20 | met | signoff on bank_18, top_19 | e8cb1ed, e612861 |
 | Bank outline and utilization | 1:2 at 53%, at most 22,405 um2 | 211.68 x 105.84 um (22,404 um2), 54.4% routed | met (band 53 +- 3) | bank_18, `make check-cells` | d9e7265 |
 | Top die | 2x2 array, 12 um channels, 50 um strip, at most 123,113 um2 | 443.36 x 277.68 um (123,112 um2) | met | top_19 | e612861 |
 | Bank cells, FILL_ENGINES = 2 | about 25,000 | 23,433 synthesized, 37,354 routed (own census, without fill and taps), 6,879 of them hold buffers at global routing and 120 from the ECO | over the estimate | bank_18 | d9e7265 |
 | Top cells, banks as macros | about 11,000 | 15,913 synthesized, 23,631 routed (own census, without fill and taps) | over the estimate | top_19 | e612861 |
-| Setup at SS, every mode | 0 ps | bank +29.2 ps; top +23.0 ps (top_28), +29.3 ps (top_27); flat +5.3 ps (top_27 with bank_20) | met | signoff on bank_21, top_28, top_27; `make flat-timing` on top_27 | ff3f107, 96939bc |
-| Hold at SS and FF, every mode | 0 ps | bank +2.6 ps; top_28 +5.5 ps at FF in func, -5.6 ps at FF in shift on 4 endpoints; top_27 +0.7 ps at FF in shift; flat +0.7 ps at FF (top_27) | open | signoff on bank_21, top_28, top_27; `make flat-timing` on top_27 | ff3f107, 96939bc |
-| Clock trees (own check), SS and FF | skew 111 ps, insertion 555 ps, banks and SRAM pins within 55.5 ps of the mean | bank skew 93.4 / 79.1 ps, insertion 370.8 ps, 2 SRAM pins 1.9 ps outside at SS; top skew 95.6 / 102.0 ps, bank registers within (-23.9 to +45.3 ps), SRAM pins within, every clock pin clocked, insertion 574.3 / 387.9 ps (limit 555 ps at SS) | open | `make check-clock-tree` on bank_20, top_27 | 875bdbd, 96939bc |
+| Setup at SS, every mode | 0 ps | bank +29.2 ps; top +23.0 ps (top_28), +29.3 ps (top_27); flat +1.3 ps (top_28), +5.3 ps (top_27) | met | signoff on bank_21, top_28, top_27; `make flat-timing` on top_28, top_27 | ff3f107, 96939bc |
+| Hold at SS and FF, every mode | 0 ps | bank +2.6 ps; top_28 +5.5 ps at FF in func, -5.6 ps at FF in shift on 4 endpoints (flat the same); top_27 +0.7 ps at FF in shift, flat +0.7 ps | open | signoff on bank_21, top_28, top_27; `make flat-timing` on top_27 | ff3f107, 96939bc |
+| Clock trees (own check), SS and FF | skew 111 ps, insertion 555 ps, banks and SRAM pins within 55.5 ps of the mean | bank skew 93.4 / 79.1 ps, insertion 370.8 ps, 2 SRAM pins 1.9 ps outside at SS; top_28 skew 89.0 / 94.9 ps, bank registers within (-7.3 to +30.4 ps), SRAM pins within, every clock pin clocked, insertion 579.6 / 387.0 ps (limit 555 ps at SS; 574.3 ps on top_27) | open | `make check-clock-tree` on bank_21, top_28 | ff3f107 |
 | SLVT share at each level | at most 28% | bank 6.1%, top 11.1% | met | `make check-cells` on bank_18, top_19 | e612861 |
 | Scan chains | 32 to 40, within 3% | 32 chains of 734 to 736 flops, 8 bank segments of 654 to 655 | met | `make check-chains` on bank_18, top_19 | e612861 |
 | Lockup latches at every crossing | all | 40: core to bank 24, core to cfg_clk 8, cfg_clk to bank 8 | met | `make check-chains` on top_19 | e612861 |
-| Scan shift through every chain, routed | passes | bank 8 of 8 (783 shift cycles), top 32 of 32 (864 shift cycles), zero delay, Icarus | met | `make gate-sim` on bank_18, top_19 | e612861 |
-| No control output unknown after reset | none | 15 of 15 known, Icarus, routed netlists | met | `make gate-sim` on bank_18, top_19 | e612861 |
+| Scan shift through every chain, routed | passes | bank 8 of 8 (783 shift cycles), top 32 of 32 (864 shift cycles), zero delay, Icarus | met | `make gate-sim` on bank_21, top_28 | ff3f107 |
+| No control output unknown after reset | none | 15 of 15 known, Icarus, routed netlists | met | `make gate-sim` on bank_21, top_28 | ff3f107 |
 | Static IR drop, bank | 0.6% at the higher power | signoff passes at 67.5 mW; own 0.547% (VDD) and 0.574% (VSS) at 31.5 mW | met | signoff and `make ir-bank` on bank_20 | 875bdbd |
-| Static IR drop, top | 1.8% at the higher power | signoff 3.75% (VDD) and 3.66% (VSS) with each bank at its own run's 67.5 mW (top_28, top_27, top_22); own 1.743% and 1.700% at 140.6 mW at the specification's SRAM figures, on the grid of specification section 9.4 (top_22) | open (signoff) | signoff on top_28; `make ir-top` on top_22 | ff3f107, d0981c1 |
+| Static IR drop, top | 1.8% at the higher power | signoff 3.75% (VDD) and 3.66% (VSS) with each bank at its own run's 67.5 mW (top_28, top_27, top_22); own 1.743% and 1.700% at 141.3 mW at the specification's SRAM figures, on the grid of specification section 9.4 (top_28) | open (signoff) | signoff and `make ir-top` on top_28 | ff3f107 |
 | Routing, DRC, LVS | clean | bank clean (bank_21); top_28 clean: the router at 0 violations after the ECO, DRC and LVS pass | met | signoff on bank_21, top_28 | ff3f107 |
 | Murphi models | under 5 minutes each | 33 s and 215 s, no error | met | `make model` | 9f00182 |
 
@@ -97,9 +97,11 @@ These are open at this revision. Each has its row in `signoff/pending`.
   -5.6 ps on 4 endpoints. The ECO stage reads each of them as met: its
   fast-corner session finds no hold pin under its 5 ps margin, its clock
   split acts above 70 ps at SS, and its slew repair works on estimates.
-  A third round with the same settings was tried on a copy (top_29,
-  `runs/clean_03_make_signoff.rst`). The correlation of the ECO's own
-  timing with sign-off's at these pins is the next work. top_27, on the
+  A third round with the same settings, tried on a copy (top_29,
+  `runs/clean_03_make_signoff.rst`), cleared the slew pin and left the
+  other two. The clock pins read over 70 ps on the extraction, where the
+  round does not look for them, and the hold miss is a scan path, which
+  the fast-corner session's capture mode does not time. top_27, on the
   same flow from an older placement, passed all three.
 - The top's hold in shift from the scan inputs, -14.1 ps on top_22, is
   closed by the flow mode's larger minimum input delay (55f29fa): top_27
