@@ -72,6 +72,7 @@ top_27   08:48, bank_20     443.36 x 277.68  6 ECO 2      29.3      0         0.
 bank_21  13:35, FE 2        211.68 x 105.84  6 ECO 2      29.2      0         2.6       -         0         5,142       -      -
 top_28   08:48, bank_21     443.36 x 277.68  6 ECO 2      23.0      0         -5.6      -         0         3,367       -      25,451
 top_29   08:48, bank_21     443.36 x 277.68  6 ECO 3      28.3      0         -5.6      -         0         3,367       -      25,451
+top_30   08:48, bank_21     443.36 x 277.68  6 ECO 4      -         -         -1.9      -         0         -           -      -
 =======  =================  ===============  ===========  ========  ========  ========  ========  =======  ==========  =====  ======
 
 FE is FILL_ENGINES, and the RTL column gives the time of the newest source

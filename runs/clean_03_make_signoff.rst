@@ -109,8 +109,14 @@ at one corner on top_29's extraction read both:
 - The 4 clock pins stand at 71.9 to 72.2 ps at SS, over the ECO's 70 ps,
   but the round looks for them only on the estimates after its edits,
   where they read under it. Taking them on the extraction as well found
-  all four (FLW-0967) in a fourth round on a copy, which had not been
-  routed and judged at the end of this record.
+  all four (FLW-0967) in a fourth round on a copy of top_29 (top_30), and
+  buffered them. Sign-off's clocks, slack, electrical, routing and LVS
+  checks on top_30: the clock slew passed, but the four are port
+  registers, and the buffers put them 60.0 ps from the port registers'
+  mean at SS (limit 55.6 ps). The shift hold moved to -1.9 ps on 3 other
+  endpoints. Electrical, routing and LVS passed. The change was not
+  landed; the leaf net's driver, which feeds the other port registers
+  too, is the next place to look.
 - The hold miss is a scan path, from ``u_response_merge.queue[134]`` into
   the scan mux of ``lookup_resp_entry[30]``. The ECO's fast-corner
   session times the capture mode, where scan_en is 0, so it never sees

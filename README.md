@@ -99,7 +99,10 @@ These are open at this revision. Each has its row in `signoff/pending`.
   split acts above 70 ps at SS, and its slew repair works on estimates.
   A third round with the same settings, tried on a copy (top_29,
   `runs/clean_03_make_signoff.rst`), cleared the slew pin and left the
-  other two. The clock pins read over 70 ps on the extraction, where the
+  other two. A fourth round that takes the clock pins on the extraction
+  (top_30) cleared the clock slew, but its buffers put those port
+  registers 60.0 ps off the mean (port skew limit 55.6 ps), so it was not
+  landed. The clock pins read over 70 ps on the extraction, where the
   round does not look for them, and the hold miss is a scan path, which
   the fast-corner session's capture mode does not time. top_27, on the
   same flow from an older placement, passed all three.
