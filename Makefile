@@ -48,9 +48,9 @@ all: top-final
 # The top does the same (a repair-only round on top_13 estimated -15.7 ps
 # once its last buffers were in). Each round also routes again the nets
 # that its input's last detailed routing report names.
-# On the top, a session with the fast corner alone first times each round's
-# input and writes the edits that the two-corner round carries out (see
-# flow/scripts/eco_fast.tcl).
+# On the top, two sessions with the fast corner alone, in the capture mode
+# and then in the shift mode, first time each round's input and write the
+# edits that the two-corner round carries out (see flow/scripts/eco_fast.tcl).
 BANK_ECO_SETUP_MARGINS = 0 30
 TOP_ECO_SETUP_MARGINS  = 0 30
 BANK_ECO_FAST          =
@@ -70,8 +70,13 @@ define eco_stage
 	      $(1) run CORNERS=fast ECO_FAST_EDITS=$$edits \
 	        RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_fast.tcl \
 	        RUN_LOG_NAME_STEM=6_eco_fast_$$round || exit 1; \
+	      $(1) run CORNERS=fast ECO_FAST_MODE=shift ECO_FAST_PRIOR=$$edits \
+	        ECO_FAST_EDITS=$(2)/6_eco_fast_shift_$$round.tcl \
+	        RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_fast.tcl \
+	        RUN_LOG_NAME_STEM=6_eco_fast_shift_$$round || exit 1; \
+	      edits="$$edits $(2)/6_eco_fast_shift_$$round.tcl"; \
 	    fi; \
-	    $(1) run ECO_SETUP_MARGIN=$$margin ECO_DRC_IN=$(3)/6_eco_in_drc.rpt ECO_FAST_EDITS=$$edits \
+	    $(1) run ECO_SETUP_MARGIN=$$margin ECO_DRC_IN=$(3)/6_eco_in_drc.rpt ECO_FAST_EDITS="$$edits" \
 	      RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl \
 	      RUN_LOG_NAME_STEM=6_eco_$$round && \
 	    $(1) do-6_report || exit 1; \
@@ -122,12 +127,19 @@ VIEW_SOURCE  ?= 6_final
 VIEW_CORNERS  = slow typical fast
 BANK_VIEWS    = $(WORK_HOME)/views
 
+# A view is copied only where its content changed: the top's synthesis
+# depends on the views' dates, and the same bank would otherwise rebuild the
+# whole top.
+update_view = cmp -s $(1) $(2) || cp $(1) $(2)
+
 bank-views:
 	$(MAKE) --no-print-directory -j 3 $(foreach corner,$(VIEW_CORNERS),bank-view-$(corner))
 	mkdir -p $(BANK_VIEWS)
-	cp $(BANK_RESULTS)/mpc_bank.lef $(foreach corner,$(VIEW_CORNERS),$(BANK_RESULTS)/mpc_bank_$(corner).lib) \
-	  $(BANK_VIEWS)/
-	if [ -f $(BANK_RESULTS)/6_final.gds ]; then cp $(BANK_RESULTS)/6_final.gds $(BANK_VIEWS)/mpc_bank.gds; fi
+	for view in mpc_bank.lef $(foreach corner,$(VIEW_CORNERS),mpc_bank_$(corner).lib); do \
+	  $(call update_view,$(BANK_RESULTS)/$$view,$(BANK_VIEWS)/$$view) || exit 1; \
+	done
+	if [ -f $(BANK_RESULTS)/6_final.gds ]; then \
+	  $(call update_view,$(BANK_RESULTS)/6_final.gds,$(BANK_VIEWS)/mpc_bank.gds); fi
 
 bank-view-%:
 	$(BANK) run CORNERS=$* VIEW_SOURCE=$(VIEW_SOURCE) \

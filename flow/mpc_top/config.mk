@@ -118,6 +118,18 @@ export KEEPOUT_MASTERS = mpc_bank
 # still (733.0 ps at SS in top_16, 694.1 ps in top_14).
 export ECO_CLOCK_SLEW_LIMIT = 70
 
+# Register clock pins over ECO_CLOCK_MOVE_LIMIT at SS on the extraction move
+# to the nearest leaf of their branch within ECO_CLOCK_MOVE_REACH (um, from
+# the leaf's driver) whose registers are clocked within ECO_CLOCK_MOVE_SKEW
+# (ps) of the pin's own leaf and which drives fewer than
+# ECO_CLOCK_MOVE_LOADS loads (eco_clock.tcl). On top_28 the four pins of
+# u_distributor's port registers read 72.4 ps at SS and 67.8 ps at TT in
+# sign-off, and the next pins 58.6 ps at SS, within the limit at TT.
+export ECO_CLOCK_MOVE_LIMIT = 62
+export ECO_CLOCK_MOVE_REACH = 40
+export ECO_CLOCK_MOVE_SKEW  = 15
+export ECO_CLOCK_MOVE_LOADS = 30
+
 # Resets whose synchronizers get delay cells in the fast-corner session
 # (eco_fast.tcl). The flow's constraints cut cfg_rst_n's hold, which the
 # two-corner sessions misread, and sign-off's test modes found it missed by

@@ -287,6 +287,14 @@ if {[env_var_exists_and_non_empty ECO_SETUP_MARGIN]} {
   set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
 }
 
+# Register clock pins over ECO_CLOCK_MOVE_LIMIT at SS on the extraction move
+# to a nearer leaf of their branch (eco_clock.tcl). Their two nets lose
+# their wires with the other changed nets below.
+if {[env_var_exists_and_non_empty ECO_CLOCK_MOVE_LIMIT]} {
+  source $::env(FLOW_SCRIPTS)/eco_clock.tcl
+  move_clock_pins [clock_pin_moves]
+}
+
 repair_slew_by_sizing 0
 set extracted_slew_pins [slew_violators]
 set extracted_capacitance_pin [capacitance_violator]
@@ -309,14 +317,19 @@ report_slack "Sized on the extracted parasitics"
 estimate_parasitics -global_routing
 report_slack "Estimated from the global routes"
 
-# Edits of the fast-corner session (eco_fast.tcl), which this session cannot
+# Edits of the fast-corner sessions (eco_fast.tcl), which this session cannot
 # time: delay cells on the reset synchronizers and at the remaining hold
-# misses, and split buffers for the fast corner's slew. The resets' setup
+# misses of the capture and shift modes, and split buffers for the fast
+# corner's slew. The resets' setup
 # and recovery stay timed here at both corners. The edits go in only once
 # the estimates are read: a buffer inserted before them stopped
 # estimate_parasitics (EST-0005).
+# ECO_FAST_EDITS lists the capture session's file and then the shift
+# session's.
 if {[env_var_exists_and_non_empty ECO_FAST_EDITS]} {
-  source $::env(ECO_FAST_EDITS)
+  foreach edits $::env(ECO_FAST_EDITS) {
+    source $edits
+  }
   if {[env_var_exists_and_non_empty ECO_RESET_PORTS]} {
     foreach port $::env(ECO_RESET_PORTS) {
       set worst [lindex [find_timing_paths -from [get_ports $port] -path_delay max -sort_by_slack] 0]

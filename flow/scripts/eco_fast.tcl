@@ -11,11 +11,32 @@
 # synchronizers and every functional hold path is timed, and it writes its
 # edits as commands to ECO_FAST_EDITS, which eco.tcl carries out in the
 # two-corner session ahead of its own repair.
+#
+# With ECO_FAST_MODE = shift, a second session reads the same input, carries
+# out the capture session's edits (ECO_FAST_PRIOR) and times the shift
+# mode's constraints, with scan_en and test_mode at 1, for hold alone. The
+# capture mode does not time a scan input (the cell's check on SI holds only
+# while SE is 1), and the two-corner session's hold repair with the scan
+# controls free reads estimates: on top_28, sign-off found -5.6 ps of hold
+# at FF in shift from u_response_merge.queue[134] to the SI pin of
+# u_response_merge.lookup_resp_entry[30] after both rounds. Freeing scan_en
+# here instead timed every functional path as well, and three rounds of it
+# on a copy of top_28 ended at -24.7 ps (top_29). In shift, scan_en holds
+# each clock gate's test enable at 1, through which OpenSTA passes no
+# rising edge, so the gated registers' shift paths stay untimed here, as in
+# the two-corner session.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(FLOW_SCRIPTS)/eco_sizing.tcl
 if {[llength [sta::scenes]] != 1} {
   error "eco_fast.tcl: load the fast corner alone (CORNERS=fast)"
+}
+set mode capture
+if {[env_var_exists_and_non_empty ECO_FAST_MODE]} {
+  set mode $::env(ECO_FAST_MODE)
+}
+if {$mode ni {capture shift}} {
+  error "eco_fast.tcl: ECO_FAST_MODE is capture or shift, not $mode"
 }
 read_db $::env(RESULTS_DIR)/6_eco_in.odb
 set block [ord::get_db_block]
@@ -28,8 +49,14 @@ set dbu [$block getDbUnitsPerMicron]
 # one at the mean arrival of the extracted tree.
 source $::env(LAYER_PARASITICS_FILE)
 read_spef $::env(RESULTS_DIR)/6_eco_in.spef
+if {$mode eq "shift"} {
+  if {![file exists $::env(ECO_FAST_PRIOR)]} {
+    error "eco_fast.tcl: no capture edits at $::env(ECO_FAST_PRIOR)"
+  }
+  source $::env(ECO_FAST_PRIOR)
+}
 set ::clock_tree_built 1
-set ::SIGNOFF_MODE capture
+set ::SIGNOFF_MODE $mode
 read_sdc $::env(MPC_SDC_FILE)
 set_propagated_clock [all_clocks]
 set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
@@ -72,12 +99,50 @@ proc min_slack {args} {
   return $worst
 }
 
+# In shift, a register with an asynchronous reset takes its scan data
+# through a multiplexer ahead of D (no scan flop has one), and a delay cell
+# at D would delay the functional path too (on top_28: ten D pins, among
+# them u_response_merge.lookup_resp_entry[30]). The cell goes on the path's
+# input of the cell that drives D instead, where only the shift path passes.
+# A path into SI, or into D from a single-input cell other than a buffer or
+# an inverter, keeps its endpoint.
+proc shift_delay_pin {path} {
+  set endpoint [get_property $path endpoint]
+  set pins {}
+  foreach point [get_property $path points] {
+    lappend pins [get_property $point pin]
+  }
+  # Back from D over buffers and inverters (earlier hold cells) to the
+  # first cell with more than one input.
+  for {set index [expr {[llength $pins] - 3}]} {$index >= 1} {incr index -2} {
+    set input [lindex $pins $index]
+    if {[get_property $input direction] ne "input"} {
+      return $endpoint
+    }
+    set cell [get_cells -of_objects $input]
+    set lib_cell [get_lib_cells -of_objects $cell]
+    if {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]} {
+      continue
+    }
+    if {[llength [get_pins -of_objects $cell -filter "direction == input"]] < 2} {
+      return $endpoint
+    }
+    return $input
+  }
+  return $endpoint
+}
+
 set margin     $::env(ECO_FAST_HOLD_MARGIN)
 set delay_cell $::env(ECO_HOLD_BUFFER)
 set resets     {}
 set inserted   0
-if {[env_var_exists_and_non_empty ECO_RESET_PORTS]} {
+if {[env_var_exists_and_non_empty ECO_RESET_PORTS] && $mode eq "capture"} {
   set resets $::env(ECO_RESET_PORTS)
+}
+# The shift session's cells and nets get names of their own.
+set prefix eco_delay
+if {$mode eq "shift"} {
+  set prefix eco_shift_delay
 }
 
 # -----------------------------------------------------------------------------
@@ -125,8 +190,12 @@ for {set round 1} {$round <= 3} {incr round} {
           || [get_name [get_property $path startpoint]] in $resets} {
       continue
     }
+    if {$mode eq "shift"} {
+      set pin [shift_delay_pin $path]
+    }
     lappend pins $pin
   }
+  set pins [lsort -unique $pins]
   foreach pin $pins {
     # A bank input's net from its repeater is kept from repair, and a
     # buffer on it stopped the round (RSZ-3017 at u_bank1/fill_beat_data[9],
@@ -140,8 +209,8 @@ for {set round 1} {$round <= 3} {incr round} {
       set pin [get_pins [[$driver getInst] getName]/A]
     }
     set index [incr inserted]
-    edit [format "insert_buffer -buffer_cell %s -load_pins \[get_pins %s\] -location {%s} -buffer_name eco_delay_%d -net_name eco_delay_net_%d" \
-      $delay_cell [list [pin_names [list $pin]]] [location [list $pin]] $index $index]
+    edit [format "insert_buffer -buffer_cell %s -load_pins \[get_pins %s\] -location {%s} -buffer_name %s_%d -net_name %s_net_%d" \
+      $delay_cell [list [pin_names [list $pin]]] [location [list $pin]] $prefix $index $prefix $index]
   }
   utl::info FLW 971 "Hold round $round: [llength $pins] pins under the margin of $margin ps get a delay cell."
   if {[llength $pins] == 0} {
@@ -158,7 +227,11 @@ for {set round 1} {$round <= 3} {incr round} {
 # routed again its far pins read 324.1 ps in sign-off (_17834_/B).
 set split_cell $::env(ECO_SPLIT_BUFFER)
 set splits 0
-foreach split [split_plan [slew_violators]] {
+set split_plan {}
+if {$mode eq "capture"} {
+  set split_plan [split_plan [slew_violators]]
+}
+foreach split $split_plan {
   lassign $split net pins x y
   set index [incr splits]
   edit [format "insert_buffer -buffer_cell %s -load_pins \[get_pins %s\] -location {%.3f %.3f} -buffer_name eco_fast_slew_%d -net_name eco_fast_slew_net_%d" \
@@ -168,5 +241,5 @@ foreach split [split_plan [slew_violators]] {
 }
 
 close $edits
-utl::info FLW 973 [format "Fast corner: setup %.1f ps, hold %.1f ps, %d slew violations after the edits." \
+utl::info FLW 973 [format "Fast corner, $mode mode: setup %.1f ps, hold %.1f ps, %d slew violations after the edits." \
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}] [sta::max_slew_violation_count]]
