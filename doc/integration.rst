@@ -26,22 +26,28 @@ reset, which also stops the internal configuration clock.
 
 The clock tree inside the block runs from the ``clk`` pin to every
 register, so the chip balances its own tree to the pin. The following table
-gives the insertion delay from the pin to the earliest and the latest sink,
-for a rising and a falling transition, as the block's timing views state
-them (``min_clock_tree_path`` and ``max_clock_tree_path`` of the hand-off
-views of run top_16, with extracted parasitics). The own clock tree check
-reads the latest register clock pin at 733.0 ps at SS and 516.0 ps at FF.
-The port budgets of Section 10 count from the mean arrival of ``core_clk``
-at the top's registers, which sign-off reads at 526.8 ps at SS, 415.3 ps
-at TT and 353.1 ps at FF (top_16).
+gives the insertion delay from the pin to the earliest and the latest
+register clock pin of ``core_clk`` and ``cfg_clk`` at SS and FF, read by
+the own clock tree check (``make check-clock-tree``) on the extracted top of
+run top_31, and the mean arrival of ``core_clk`` at the top's registers,
+from which the port budgets of Section 10 count, as sign-off reads it on
+the same run. The banks' registers lie within -7.5 to +30.3 ps of the
+top's mean at both corners.
 
-=======  ====================  ====================
-Corner   Earliest, rise/fall   Latest, rise/fall
-=======  ====================  ====================
-SS       192.1 / 210.6 ps      656.7 / 735.4 ps
-TT       159.7 / 171.3 ps      542.4 / 594.5 ps
-FF       140.2 / 149.0 ps      477.0 / 518.3 ps
-=======  ====================  ====================
+=======  =====================  =====================  ===========
+Corner   Earliest register      Latest register        Mean
+=======  =====================  =====================  ===========
+SS       492.1 ps               579.8 ps               496.9 ps
+TT       not read               not read               387.1 ps
+FF       292.9 ps               387.1 ps               325.9 ps
+=======  =====================  =====================  ===========
+
+The top's Liberty views also carry ``min_clock_tree_path`` and
+``max_clock_tree_path`` on ``clk``, as the timing model writer computes
+them. They do not agree with the table. On top_31 they read 210.1 and
+247.9 ps at SS for a rising edge. At TT and FF the minimum lies above the
+maximum: 324.5 against 204.6 ps at TT, and 262.5 against 178.0 ps at FF.
+Use the table above, not those attributes.
 
 ``tck`` is asynchronous, up to 50 MHz. In scan shift ``clk`` runs at 100 MHz
 with ``test_mode`` and ``scan_en`` at 1. MBIST runs at 900 MHz in functional

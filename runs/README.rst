@@ -73,6 +73,7 @@ bank_21  13:35, FE 2        211.68 x 105.84  6 ECO 2      29.2      0         2.
 top_28   08:48, bank_21     443.36 x 277.68  6 ECO 2      23.0      0         -5.6      -         0         3,367       -      25,451
 top_29   08:48, bank_21     443.36 x 277.68  6 ECO 3      28.3      0         -5.6      -         0         3,367       -      25,451
 top_30   08:48, bank_21     443.36 x 277.68  6 ECO 4      -         -         -1.9      -         0         -           -      -
+top_31   08:48, bank_21     443.36 x 277.68  6 ECO 2      19.7      0         4.1       -         0         3,368       -      25,463
 =======  =================  ===============  ===========  ========  ========  ========  ========  =======  ==========  =====  ======
 
 FE is FILL_ENGINES, and the RTL column gives the time of the newest source
@@ -132,7 +133,11 @@ before repair. Their DRC
 column is the router's count after the ECO's rerouting, their TNS the sum
 of the setup misses that sign-off reports at SS in func, their WNS the
 worst setup or recovery miss of any mode at SS, and their hold the worst
-of any mode and corner.
+of any mode and corner. top_29 and top_30 are further ECO rounds on copies
+of top_28. top_31 comes from a whole ``make signoff`` at e0db0a0 whose
+build was seeded up to the top's detailed routing with the clean rebuild's
+results, and whose ECO stage ran anew
+(``top_31_clock_pins_shift_hold.rst``); its columns are read as top_28's.
 
 2 Records
 ---------
@@ -212,6 +217,9 @@ Record                                  Decision
 ``clean_03_make_signoff.rst``           Whole make signoff from a clean clone: bank signs
                                         off, top misses clock slew, one slew pin and
                                         shift hold by a few ps (bank_21, top_28, top_29)
+``top_31_clock_pins_shift_hold.rst``    Clock pins moved to a nearer leaf and shift hold
+                                        timed in the ECO: clock slew and hold pass, one
+                                        slew pin 1.7 ps over stays (top_31)
 ======================================  =====================================================
 
 3 Pictures
@@ -221,7 +229,7 @@ Record                                  Decision
 ``mpc_top_placed.png`` the placed top of top_04, each with the cell density
 as a heat map over the macros and the pins. ``mpc_bank_routed.png`` and
 ``mpc_top_routed.png`` show the routed bank of bank_20 and the routed top of
-top_28 in the same way (``make bank-image``, ``make top-image``).
+top_31 in the same way (``make bank-image``, ``make top-image``).
 
 4 Sign-off figures
 ------------------
