@@ -51,8 +51,13 @@ all: top-final
 # On the top, two sessions with the fast corner alone, in the capture mode
 # and then in the shift mode, first time each round's input and write the
 # edits that the two-corner round carries out (see flow/scripts/eco_fast.tcl).
+# The top's third round reads the second round's changes on the extraction:
+# on top_31, place10753/A rose in the second round from 218.6 ps to
+# 321.7 ps of slew at SS (limit 320 ps), which that round read only on its
+# estimates. A third round cleared it on copies of top_28 (top_29) and of
+# top_31 (top_32: setup +28.0 ps, hold +5.2 ps, clock slew 54.8 ps).
 BANK_ECO_SETUP_MARGINS = 0 30
-TOP_ECO_SETUP_MARGINS  = 0 30
+TOP_ECO_SETUP_MARGINS  = 0 30 30
 BANK_ECO_FAST          =
 TOP_ECO_FAST           = 1
 

@@ -201,7 +201,7 @@ sign-off and a top flow run.
 | Target | Result |
 |---|---|
 | `make bank-final`, `make bank-views` | routed bank after its ECO stage (two rounds), with GDS, LEF and Liberty at the slow, typical and fast corners |
-| `make top-final` | routed top after its ECO stage (two rounds), with its GDS |
+| `make top-final` | routed top after its ECO stage (three rounds since release 1.0, which had two), with its GDS |
 | `make handoff` | both levels' database, GDS, netlist, SPEF, SDC of each mode, LEF and Liberty at SS, TT and FF, the chain lists, MBIST map and TAP instruction list and a manifest, each read back once, under `build/handoff` |
 | `make signoff` | everything above from a clean checkout, then `signoff run` at both levels (the bank's beside the top's flow) and the project's own checks; outside CI, about five hours with `NUM_CORES=8` |
 | `make checks` | the own checks alone: floorplan, chains, clock trees, cells, MBIST map, flat timing, IR at both powers, gate-level runs, planted failures |
