@@ -72,9 +72,47 @@ routing, DRC, LVS and macros. Its levels, goals and record checks pass.
 3 Own checks
 ------------
 
-The own checks of ``make signoff`` (``make checks``) were still running
-when this record was first committed. Their results are given in the
-record's next revision.
+``make checks`` ended at 17:03 with ``make signoff``'s exit status 0
+(every failure on a pending row). Each check's summary line:
+
+::
+
+   check_chains mpc_bank: 8 passed, 0 failed, 0 open
+   check_chains mpc_top: 10 passed, 0 failed, 0 open
+   check_clock_tree mpc_bank: 7 passed, 0 failed, 1 open
+   check_clock_tree mpc_top: 11 passed, 0 failed, 1 open
+   check_cells mpc_bank: 4 passed, 0 failed, 0 open
+   check_cells mpc_top: 3 passed, 0 failed, 0 open
+   check_scan_in mpc_bank: 16 passed, 0 failed, 0 open
+   flat_timing mpc_top: 64 passed, 0 failed, 4 open
+   ir_drop mpc_bank: 7 passed, 0 failed, 0 open
+   ir_drop mpc_top: 7 passed, 0 failed, 0 open
+   scan_shift mpc_top: 37 passed, 0 failed, 0 open
+   scan_shift mpc_bank: 13 passed, 0 failed, 0 open
+   reset_xcheck mpc_top: 19 passed, 0 failed, 0 open
+   mbist_gate mpc_top: 13 passed, 0 failed, 0 open
+   mbist_gate mpc_top: 14 passed, 0 failed, 0 open
+   checks-planted: every planted bad input failed its check
+
+- The two ``mbist_gate`` lines are the clean run and the run with the
+  planted fault. In both, MBIST takes 20,493 cycles. The planted run shows
+  fail bit 35 (u_bank2.u_data3) alone, through the TAP and through
+  AXI4-Lite.
+- The open items:
+  - the bank's u_tag7 SRAM pins, 1.9 ps outside;
+  - the top's insertion, 579.8 ps against 555 ps;
+  - the slew pin at SS in flat timing, in each of four modes.
+- Flat timing: setup +3.0 ps at SS. Hold at FF is +2.8 ps in func and
+  capture, and +5.2 ps in shift.
+- Own IR:
+  - top: 1.743% and 1.700% at 141.3 mW;
+  - bank: 0.547% and 0.574% at 31.5 mW.
+- The clock trees:
+  - top skew 87.6 ps at SS and 94.2 ps at FF;
+  - bank skew 93.4 ps at SS and 79.1 ps at FF.
+
+The planted-failure runs print FAIL lines of their own in the log. Each
+of them is the expected failure of its planted bad input.
 
 4 What the netlist runs model
 -----------------------------
