@@ -235,6 +235,6 @@ top_31 in the same way (``make bank-image``, ``make top-image``).
 ------------------
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of each
-level, written by ``signoff run --record`` inside ``make signoff`` at
-ff3f107 (bank_21 and top_28, ``clean_03_make_signoff.rst``). The check
+level, written by ``signoff run --record`` inside ``make signoff`` of the
+release run at c04344b (bank_21 and top_31, ``release_1_0.rst``). The check
 ``record`` of later runs holds their figures to it.
