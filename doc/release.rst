@@ -1,34 +1,35 @@
 ==================================
-Turtledove-MPC Release 1.0 Notes
+Turtledove-MPC Release 1.1 Notes
 ==================================
 
-**Release 1.0 is not signed off.** The bank partition ``mpc_bank`` ends
+**Release 1.1 is not signed off.** The bank partition ``mpc_bank`` ends
 SIGNOFF PASS. The top ``mpc_top`` does not. ``make signoff`` ends SIGNOFF
-OPEN on two open items, and ``signoff run --release`` ends SIGNOFF FAIL on
-the same two. Section 4 lists both, each with its figure and its cause.
+OPEN on one open item, the top's static IR drop, and ``signoff run
+--release`` ends SIGNOFF FAIL on the same item. Section 4 gives its figure
+and its cause.
 
 1 Release
 =========
 
-Release 1.0 is commit c04344b of this repository. The release run is
-recorded in ``runs/release_1_0.rst`` and consists of:
+Release 1.1 is commit aff652a of this repository. It follows release 1.0
+(c04344b) with a third round in the top's ECO stage, which closes the slew
+pin that release 1.0 left open. The release run is recorded in
+``runs/release_1_1.rst`` and consists of:
 
 * ``make signoff NUM_CORES=8 SIGNOFF_JOBS=8 SIGNOFF_BANK_JOBS=4`` in a fresh
-  clone of c04344b;
+  clone of aff652a;
 * ``signoff run signoff/mpc_bank.toml --release`` and ``signoff run
   signoff/mpc_top.toml --release`` in the same clone, each with a folder of
   its own.
 
-The clone's ``build/`` folder was seeded with the results of the run before
-it (top_31, the same sources but the pending list). Those results come
-from the clean rebuild at ff3f107 (bank_21, and the top up to detailed
-routing), and the top's ECO stage and every later stage were run anew at
-e0db0a0. ``make`` found every flow stage up to date at c04344b. It ran the
-bank's views again (byte-identical), the hand-off views, both sign-off runs
-and every own check. No stage of the flow was rebuilt from an empty folder
-at the release commit itself. The latest whole rebuild from an empty folder
-is the one at ff3f107 (``runs/clean_03_make_signoff.rst``). No file that
-feeds the flow up to the top's detailed routing has changed since then.
+The clone's ``build/`` folder was seeded with the flow results of the
+release 1.0 run, and the top's final report, ECO stage and GDS were
+deleted so that ``make`` ran them anew (top_33). The bank's stages and the
+top's stages up to detailed routing come from the clean rebuild at ff3f107
+(bank_21, ``runs/clean_03_make_signoff.rst``). No file that feeds them has
+changed since. ``make`` ran the bank's views again (byte-identical), the
+hand-off views, both sign-off runs and every own check. No stage of the
+flow was rebuilt from an empty folder at the release commit itself.
 
 The release contains:
 
@@ -55,9 +56,9 @@ mpc_top    SIGNOFF OPEN, 26 checks        SIGNOFF FAIL, 27 checks
 =========  =============================  =============================
 
 SIGNOFF OPEN means that every check that failed has its row in
-``signoff/pending``: at the top, ``electrical`` and ``ir``. With
-``--release`` nothing may be open, so those two checks fail there. The
-verdict lines are quoted in ``runs/release_1_0.rst``.
+``signoff/pending``: at the top, ``ir``. With ``--release`` nothing may
+be open, so that check fails there. The verdict lines are quoted in
+``runs/release_1_1.rst``.
 
 3 Figures
 =========
@@ -68,11 +69,11 @@ commit. These are the main figures of the release run:
 ==========================================  ==============================
 Figure                                      Release run
 ==========================================  ==============================
-Setup at SS, worst mode (bank, top, flat)   +29.2, +19.7, +3.0 ps
-Hold at FF, worst mode (bank, top)          +2.6, +4.1 ps
+Setup at SS, worst mode (bank, top, flat)   +29.2, +28.8, +3.9 ps
+Hold at FF, worst mode (bank, top)          +2.6, +5.5 ps
 Clock slew at TT, top                       54.8 ps (limit 60 ps)
 Port skew, top                              44.8 ps (limit 55.6 ps)
-Slew pins over the limit at SS, top         1 (place10753/A, 321.7 ps)
+Slew pins over the limit at SS, top         0
 Static IR, top, sign-off (VDD, VSS)         3.75%, 3.66% (share 1.8%)
 Static IR, top, own analysis (VDD, VSS)     1.743%, 1.700% at 141.3 mW
 MBIST on the routed netlists                20,493 cycles, 67 macros pass
@@ -83,18 +84,6 @@ Routing, DRC, LVS at both levels            clean
 ============
 
 Each item is a row of ``signoff/pending`` and of the README's open items.
-
-**Slew at one pin of the top** (sign-off ``electrical``, flat timing at
-SS). place10753/A reads 321.7 ps at SS, where the limit is 320 ps.
-Cause: the pin rose in the ECO stage's second round, from 218.6 ps to
-321.7 ps, and the round judges its own changes only on estimated
-parasitics. No later round reads the pin on the extraction. A third round
-with the same script cleared the pin on a copy of top_28 (top_29).
-A third ECO round, tried after the release on a copy of top_31 (top_32),
-read no pin over the limit. On that copy, electrical, slack, clocks and
-routing passed (setup +28.0 ps, hold +5.2 ps at FF, clock slew 54.8 ps).
-Its DRC, LVS and IR were not run. The top's ECO stage on the main line now
-runs that third round. Release 1.0 has two rounds.
 
 **Static IR drop of the top** (sign-off ``ir``). Sign-off reads 3.75% on
 VDD and 3.66% on VSS, where the top's share is 1.8%. Cause: sign-off takes

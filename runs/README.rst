@@ -74,6 +74,7 @@ top_28   08:48, bank_21     443.36 x 277.68  6 ECO 2      23.0      0         -5
 top_29   08:48, bank_21     443.36 x 277.68  6 ECO 3      28.3      0         -5.6      -         0         3,367       -      25,451
 top_30   08:48, bank_21     443.36 x 277.68  6 ECO 4      -         -         -1.9      -         0         -           -      -
 top_31   08:48, bank_21     443.36 x 277.68  6 ECO 2      19.7      0         4.1       -         0         3,368       -      25,463
+top_33   08:48, bank_21     443.36 x 277.68  6 ECO 3      28.8      0         5.5       -         0         -           -      -
 =======  =================  ===============  ===========  ========  ========  ========  ========  =======  ==========  =====  ======
 
 FE is FILL_ENGINES, and the RTL column gives the time of the newest source
@@ -138,6 +139,8 @@ of top_28. top_31 comes from a whole ``make signoff`` at e0db0a0 whose
 build was seeded up to the top's detailed routing with the clean rebuild's
 results, and whose ECO stage ran anew
 (``top_31_clock_pins_shift_hold.rst``); its columns are read as top_28's.
+top_33 is the release 1.1 run at aff652a, seeded in the same way, whose
+ECO stage ran three rounds (``release_1_1.rst``).
 
 2 Records
 ---------
@@ -220,6 +223,8 @@ Record                                  Decision
 ``top_31_clock_pins_shift_hold.rst``    Clock pins moved to a nearer leaf and shift hold
                                         timed in the ECO: clock slew and hold pass, one
                                         slew pin 1.7 ps over stays (top_31)
+``release_1_1.rst``                     Third ECO round through a whole make signoff: the
+                                        top's only open item is static IR (top_33)
 ======================================  =====================================================
 
 3 Pictures
@@ -229,12 +234,12 @@ Record                                  Decision
 ``mpc_top_placed.png`` the placed top of top_04, each with the cell density
 as a heat map over the macros and the pins. ``mpc_bank_routed.png`` and
 ``mpc_top_routed.png`` show the routed bank of bank_20 and the routed top of
-top_31 in the same way (``make bank-image``, ``make top-image``).
+top_33 in the same way (``make bank-image``, ``make top-image``).
 
 4 Sign-off figures
 ------------------
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of each
 level, written by ``signoff run --record`` inside ``make signoff`` of the
-release run at c04344b (bank_21 and top_31, ``release_1_0.rst``). The check
+release 1.1 run at aff652a (bank_21 and top_33, ``release_1_1.rst``). The check
 ``record`` of later runs holds their figures to it.

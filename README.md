@@ -9,36 +9,30 @@ design is built in ASAP7 at 900 MHz as four identical hardened bank partitions
 (`mpc_bank`, 16 SRAM macros each) under a top (`mpc_top`, three SRAM macros),
 with scan, March C- MBIST of all 67 macros and an IEEE 1149.1 TAP.
 
-![Routed top level, run top_31](runs/mpc_top_routed.png)
+![Routed top level, run top_33](runs/mpc_top_routed.png)
 
-**Release 1.0 is cut, and it is not signed off** (`doc/release.rst`).
-Release 1.0 is commit c04344b. Its release run is `make signoff` in a fresh
+**Release 1.1 is cut, and it is not signed off** (`doc/release.rst`).
+Release 1.1 is commit aff652a. Its release run is `make signoff` in a fresh
 clone, then `signoff run --release` at each level
-(`runs/release_1_0.rst`). The clone's build folder was seeded with the
-results of the run before it, top_31, whose ECO stage ran anew at e0db0a0
-on the clean rebuild of ff3f107.
+(`runs/release_1_1.rst`). The clone's build folder was seeded with the
+release 1.0 run's flow results, and the top's final report, ECO stage and
+every later stage ran anew (top_33). The bank's stages and the top's
+stages up to detailed routing come from the clean rebuild of ff3f107.
 
 - The bank, bank_21, ends SIGNOFF PASS in both runs: 27 checks, setup
   +29.2 ps, hold +2.6 ps.
-- The top, top_31, ends SIGNOFF OPEN in `make signoff` (26 checks passed) and SIGNOFF FAIL
-  with `--release` (27 passed), where nothing may be open.
-- Two items stay open at the top, each with its row in `signoff/pending`:
-  - one pin at 321.7 ps of slew at SS, against 320 ps;
-  - static IR: 3.75% on VDD and 3.66% on VSS against the 1.8% share,
-    with the banks at the kit Liberty's macro power. The own analysis at
-    the specification's SRAM figures passes at 1.743% and 1.700%.
+- The top, top_33, ends SIGNOFF OPEN in `make signoff` (27 checks passed)
+  and SIGNOFF FAIL with `--release`, where nothing may be open. Its one
+  open item is static IR: 3.75% on VDD and 3.66% on VSS against the 1.8%
+  share, with the banks at the kit Liberty's macro power. The own analysis
+  at the specification's SRAM figures passes at 1.743% and 1.700%.
 
-Setup is +19.7 ps and hold +4.1 ps at FF in every mode. Clock slew is
-54.8 ps and port skew 44.8 ps. Routing, DRC, LVS, bench, coverage, mutants,
-equivalence and levels pass.
-
-The clock slew and shift hold misses of top_28 are closed. Clock pins
-over 62 ps at SS now move to a nearer leaf of their branch. A second
-fast-corner session times the shift mode for hold, and puts each delay
-cell on the scan multiplexer's input (e0db0a0,
-`runs/top_31_clock_pins_shift_hold.rst`). A third ECO round, tried on a copy of top_31 (top_32), cleared the slew
-pin, so the main line's ECO stage now runs it. That change came after the
-release and has not been through a whole `make signoff`.
+Setup is +28.8 ps and hold +5.5 ps at FF in every mode. Clock slew is
+54.8 ps and port skew 44.8 ps. Electrical, routing, DRC, LVS, bench,
+coverage, mutants, equivalence and levels pass. The slew pin that release
+1.0 left open (place10753/A, 321.7 ps) is closed by the ECO stage's third
+round, which reads the second round's changes on the extraction. Flat
+timing passes in every mode at both corners.
 
 **RTL freeze** is declared at commit 8a5754a, the last change to `rtl/`.
 Later RTL changes need a reason from a report, a review or a failing test.
@@ -56,24 +50,24 @@ sources. Runs named bank_NN and top_NN are rows of `runs/README.rst`;
 | Requests per cycle, hits, two banks | at least 2.0 | 2.0 | met | bench `+test=workload` | 8a5754a |
 | Requests per cycle, hits, one bank | at least 1.0 | 1.0 | met | bench `+test=workload` | 8a5754a |
 | MBIST of 67 macros from the TAP, RTL | at most 50,000 cycles | 20,493 | met | bench `+test=mbist` | 8a5754a |
-| MBIST on the routed netlists | passes within 50,000 cycles | 20,493 cycles, no fail bit among 67 macros through the TAP and AXI4-Lite; a fault planted in u_bank2.u_data3 shows fail bit 35 alone through both | met | `make gate-sim` on bank_21, top_31 (release run) | c04344b |
+| MBIST on the routed netlists | passes within 50,000 cycles | 20,493 cycles, no fail bit among 67 macros through the TAP and AXI4-Lite; a fault planted in u_bank2.u_data3 shows fail bit 35 alone through both | met | `make gate-sim` on bank_21, top_33 (release 1.1 run) | aff652a |
 | Coverage, lines and branches | at least 90% | bank 100% and 100%, top 100% and 100% | met | signoff on bank_18, top_19 | e8cb1ed, e612861 |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | bank 30/30 and 20/20, top 27/30 and 15/20 | met | signoff on bank_18, top_19 | e8cb1ed, e612861 |
 | Bank outline and utilization | 1:2 at 53%, at most 22,405 um2 | 211.68 x 105.84 um (22,404 um2), 54.4% routed | met (band 53 +- 3) | bank_18, `make check-cells` | d9e7265 |
 | Top die | 2x2 array, 12 um channels, 50 um strip, at most 123,113 um2 | 443.36 x 277.68 um (123,112 um2) | met | top_19 | e612861 |
 | Bank cells, FILL_ENGINES = 2 | about 25,000 | 23,433 synthesized, 37,354 routed (own census, without fill and taps), 6,879 of them hold buffers at global routing and 120 from the ECO | over the estimate | bank_18 | d9e7265 |
 | Top cells, banks as macros | about 11,000 | 15,913 synthesized, 23,631 routed (own census, without fill and taps) | over the estimate | top_19 | e612861 |
-| Setup at SS, every mode | 0 ps | bank +29.2 ps; top +19.7 ps; flat +3.0 ps | met | signoff and `make flat-timing` on bank_21, top_31 (release run) | c04344b |
-| Hold at SS and FF, every mode | 0 ps | bank +2.6 ps; top +4.1 ps at FF in every mode; flat +2.8 ps at FF in func and capture, +5.2 ps in shift | met | signoff and `make flat-timing` on bank_21, top_31 (release run) | c04344b |
-| Clock trees (own check), SS and FF | skew 111 ps, insertion 555 ps, banks and SRAM pins within 55.5 ps of the mean | bank skew 93.4 / 79.1 ps, insertion 370.8 ps, 2 SRAM pins 1.9 ps outside at SS; top skew 87.6 / 94.2 ps, bank registers within (-7.5 to +30.3 ps), SRAM pins within, insertion 579.8 / 387.1 ps (limit 555 ps at SS) | open | `make check-clock-tree` on bank_21, top_31 (release run) | c04344b |
+| Setup at SS, every mode | 0 ps | bank +29.2 ps; top +28.8 ps; flat +3.9 ps | met | signoff and `make flat-timing` on bank_21, top_33 (release 1.1 run) | aff652a |
+| Hold at SS and FF, every mode | 0 ps | bank +2.6 ps; top +5.5 ps at FF in every mode; flat +2.8 ps at FF in func, capture and mbist, +5.5 ps in shift | met | signoff and `make flat-timing` on bank_21, top_33 (release 1.1 run) | aff652a |
+| Clock trees (own check), SS and FF | skew 111 ps, insertion 555 ps, banks and SRAM pins within 55.5 ps of the mean | bank skew 93.4 / 79.1 ps, insertion 370.8 ps, 2 SRAM pins 1.9 ps outside at SS; top skew 87.6 / 94.2 ps, bank registers within (-7.5 to +30.3 ps), SRAM pins within, insertion 579.8 / 387.1 ps (limit 555 ps at SS) | open | `make check-clock-tree` on bank_21, top_33 (release 1.1 run) | aff652a |
 | SLVT share at each level | at most 28% | bank 6.1%, top 11.1% | met | `make check-cells` on bank_18, top_19 | e612861 |
 | Scan chains | 32 to 40, within 3% | 32 chains of 734 to 736 flops, 8 bank segments of 654 to 655 | met | `make check-chains` on bank_18, top_19 | e612861 |
 | Lockup latches at every crossing | all | 40: core to bank 24, core to cfg_clk 8, cfg_clk to bank 8 | met | `make check-chains` on top_19 | e612861 |
-| Scan shift through every chain, routed | passes | bank 8 of 8 (783 shift cycles), top 32 of 32 (864 shift cycles), zero delay, Icarus | met | `make gate-sim` on bank_21, top_31 (release run) | c04344b |
-| No control output unknown after reset | none | 15 of 15 known, Icarus, routed netlists | met | `make gate-sim` on bank_21, top_31 (release run) | c04344b |
+| Scan shift through every chain, routed | passes | bank 8 of 8 (783 shift cycles), top 32 of 32 (864 shift cycles), zero delay, Icarus | met | `make gate-sim` on bank_21, top_33 (release 1.1 run) | aff652a |
+| No control output unknown after reset | none | 15 of 15 known, Icarus, routed netlists | met | `make gate-sim` on bank_21, top_33 (release 1.1 run) | aff652a |
 | Static IR drop, bank | 0.6% at the higher power | signoff passes at 67.5 mW; own 0.547% (VDD) and 0.574% (VSS) at 31.5 mW | met | signoff and `make ir-bank` on bank_20 | 875bdbd |
-| Static IR drop, top | 1.8% at the higher power | signoff 3.75% (VDD) and 3.66% (VSS) with each bank at its own run's 67.5 mW; own 1.743% and 1.700% at 141.3 mW at the specification's SRAM figures, on the grid of specification section 9.4 | open (signoff) | signoff and `make ir-top` on top_31 (release run) | c04344b |
-| Routing, DRC, LVS | clean | bank clean; top clean: the router at 0 violations after the ECO, DRC and LVS pass | met | signoff on bank_21, top_31 (release run) | c04344b |
+| Static IR drop, top | 1.8% at the higher power | signoff 3.75% (VDD) and 3.66% (VSS) with each bank at its own run's 67.5 mW; own 1.743% and 1.700% at 141.3 mW at the specification's SRAM figures, on the grid of specification section 9.4 | open (signoff) | signoff and `make ir-top` on top_33 (release 1.1 run) | aff652a |
+| Routing, DRC, LVS | clean | bank clean; top clean: the router at 0 violations after the ECO, DRC and LVS pass | met | signoff on bank_21, top_33 (release 1.1 run) | aff652a |
 | Murphi models | under 5 minutes each | 33 s and 215 s, no error | met | `make model` | 9f00182 |
 
 Every timing and power figure rests on the typical-only SRAM views, so it is
@@ -91,11 +85,10 @@ These are open at this revision. Each has its row in `signoff/pending`.
   are hold buffers. The ECO stage of fab927e left five pins 3.2 ps over
   the slew limit at FF (bank_19), so it now repairs to 300 ps.
 - The top's slew pin (place10753/A, 321.7 ps at SS against 320 ps, on
-  top_28 and top_31): it rose in the ECO stage's second round, from
-  218.6 ps to 321.7 ps by the flow's extraction, and the round reads its
-  own changes only on estimates. A third round on copies of top_28 (top_29) and top_31 (top_32) cleared
-  it. On top_32, electrical, slack, clocks and routing passed; DRC, LVS
-  and IR were not run. The main line's ECO stage now has that third round.
+  top_28 and top_31) is closed. It rose in the ECO stage's second round,
+  from 218.6 ps to 321.7 ps by the flow's extraction, since the round reads
+  its own changes only on estimates. A third round on the extraction of
+  the second (217fbc1) cleared it on top_33, the release 1.1 run.
 - The top's clock slew (67.8 ps at TT on top_28) and shift hold (-5.6 ps
   at FF) are closed on top_31 (e0db0a0). Four port registers at the far
   end of a 108 um leaf net now move to a leaf 10 um away, with no added
@@ -169,10 +162,10 @@ These are open at this revision. Each has its row in `signoff/pending`.
 - `scan_out` is not checked by the bench, because it is 0 in the RTL and a
   chain output in the scan-inserted netlist. The scan shift simulation of
   the routed netlists covers it.
-- Release 1.0 (c04344b) is cut with the top not signed off
-  (`doc/release.rst`). Its build reused the clean rebuild's stages up to
-  the top's detailed routing, which no later change feeds, and ran the
-  ECO stage and every later stage anew.
+- Releases 1.0 (c04344b) and 1.1 (aff652a) are cut with the top not
+  signed off (`doc/release.rst`). Their builds reused the clean rebuild's
+  stages up to the top's detailed routing, which no later change feeds,
+  and ran the top's ECO stage and every later stage anew.
 
 ## Tools
 
