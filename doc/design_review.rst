@@ -11,6 +11,9 @@ recomputed its budgets and reported only faults that a failing case shows.
 Its findings are R1 to R11. A second review of the revised plan added the
 cases S1 to S5. Every finding was fixed in the plan or in the specification
 before the RTL, and each names the testbench case or run that covers it.
+The gating of the SRAM clocks changed the clock structure after RTL freeze
+and was reviewed in the same way, with the requirements and the changed
+specification only. Its findings are C1 and C2.
 
 2 Findings
 ==========
@@ -197,3 +200,23 @@ unless the interface specification is named.
      - Sign-off timing of the registered reset paths in every mode. Run
        ``reset_cfg``: configuration reset alone during a WATERMARK write, after which
        W is either the old or the written value.
+   * - C1
+     - With the SRAM clocks gated, the bank's clock tree step left the data
+       macros ``u_data0`` and ``u_data1`` 64 ps and 61 ps behind the register
+       mean at SS (pins at 289.9 to 376.6 ps, mean 302.4 ps), outside the
+       window of 55.5 ps. Each gate already hung on the highest of the five
+       nets that the step tries, and the gate and the buffer at the pin add
+       about 60 ps to a free pin's path.
+     - medium
+     - A gate may climb two nets higher in the register tree than a free
+       pin's buffer (Section 7.1).
+     - Tree step of run bank_23: pins at 287.6 to 346.5 ps against a mean
+       of 302.4 ps. The project's clock tree check on the routed bank.
+   * - C2
+     - Once the gates are in, the statements that sign-off counts every SRAM
+       clock edge, that a tag read clock gate never closes and that the
+       gating is not in the design are false.
+     - low
+     - Sections 7.1 and 10.3 give the reason for each gate and the power
+       and drop of the gated bank.
+     - Sign-off power and IR of run bank_22.

@@ -507,6 +507,25 @@ AXI4-Lite partner, which runs on the core clock, move only at ``cfg_clk``
 edges. The clock gate's test enable is ``scan_en``, so in shift every flop
 takes the shift clock and in capture the divider runs as in functional mode.
 
+Every SRAM clock pin is gated by its own ``mpc_clock_gate`` inside the macro's
+wrapper, enabled by the same signal as the pin's port after the MBIST input
+multiplexer: ``ce_in`` of a 256x64 or 256x32, ``ren_in`` for the read clock
+and ``wen_in`` for the write clock of a 32x46. A macro therefore sees a clock
+edge only in a cycle in which it reads or writes, and its outputs hold between
+accesses exactly as with the enable low. The read clocks of the tag macros are
+gated too, because the durable walk reads only the sets that it must visit and
+the tag read enable is high in 29% of the cycles of the sustained workload.
+The collar's comparator and every other register stay on the free clock. The
+gates' test enable is ``scan_en``, as for every clock gate of the design, so
+the macros are clocked on every edge in shift. The enable reaches the gate's
+latch before the clock edge instead of the macro's pin, which costs the enable
+paths the gate's setup time and its delay to the pin (158 ps of slack was left
+at the worst data macro's ``ce_in`` at SS in bank_21). In the clock tree each
+gate stands beside the leaf buffer that clocks it and drives a buffer at the
+macro's pin. A gated pin lies about 60 ps further from its tap than a free
+one, so the SRAM clock step lets a gate climb two nets higher in the register
+tree to bring the pin to the register mean.
+
 The toggle register is reset only while both ``rst_n`` and ``cfg_rst_n`` are
 low, and the release passes through a synchronizer of its own on the core
 clock. Either reset alone therefore leaves ``cfg_clk`` and ``cfg_phase``
@@ -1127,13 +1146,15 @@ M7 at 2.7 um, MBIST       129.2 mW    1.279%      1.386%      u_bank2
 M7 at 2.7, banks 67.5 mW  284.6 mW    2.986%      3.229%      u_bank2
 ========================  ==========  ==========  ==========  ==========
 
-Sign-off counts every SRAM clock pin at the kit Liberty's 1.345 pJ an edge,
-which gives each bank 67.5 mW in its own sign-off run, 2.1 times its
-analysis power of 31.5 mW. At that bank power even the grid with M7 at
-2.7 um reads the last row of the table in the project's analysis, over the
-share. The grid meets the share at the specification's power, so the
-analysis puts the sign-off IR item's miss on the Liberty macro power.
-Sign-off has not yet been run on this grid.
+Sign-off charges every edge at an SRAM clock pin at the kit Liberty's
+1.345 pJ, which gave each ungated bank 67.5 mW in its own sign-off run, 2.1
+times its analysis power of 31.5 mW, and put the top's drop at 3.75% in
+sign-off (top_33). With each SRAM clock gated by its enable (Section 7.1),
+an edge reaches a macro only when it is used, and the gated bank reads
+15.36 mW and 0.29% of drop in sign-off (bank_22, before its ECO). Sign-off's
+IR check on top_33's routed grid with each bank at that power reads 1.46%,
+under the top's share. That figure rests on a top built with the ungated
+banks, and the top has not yet been rebuilt on gated ones.
 
 11 Verification
 ===============

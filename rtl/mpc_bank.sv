@@ -1353,6 +1353,7 @@ module mpc_bank #(
   mpc_regfile_32x46 u_tag0 (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_enable  (scan_en),
     .read_enable  (tag_read_enable),
     .read_addr    (s1_set),
     .read_data    (tag_read[0]),
@@ -1372,6 +1373,7 @@ module mpc_bank #(
   mpc_ram_256x64 u_data0 (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_enable  (scan_en),
     .enable       (data_enable[0]),
     .write        (data_write[0]),
     .addr         (data_addr[0]),
@@ -1391,6 +1393,7 @@ module mpc_bank #(
   mpc_regfile_32x46 u_tag1 (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_enable  (scan_en),
     .read_enable  (tag_read_enable),
     .read_addr    (s1_set),
     .read_data    (tag_read[1]),
@@ -1410,6 +1413,7 @@ module mpc_bank #(
   mpc_ram_256x64 u_data1 (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_enable  (scan_en),
     .enable       (data_enable[1]),
     .write        (data_write[1]),
     .addr         (data_addr[1]),
@@ -1429,6 +1433,7 @@ module mpc_bank #(
   mpc_regfile_32x46 u_tag2 (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_enable  (scan_en),
     .read_enable  (tag_read_enable),
     .read_addr    (s1_set),
     .read_data    (tag_read[2]),
@@ -1448,6 +1453,7 @@ module mpc_bank #(
   mpc_ram_256x64 u_data2 (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_enable  (scan_en),
     .enable       (data_enable[2]),
     .write        (data_write[2]),
     .addr         (data_addr[2]),
@@ -1467,6 +1473,7 @@ module mpc_bank #(
   mpc_regfile_32x46 u_tag3 (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_enable  (scan_en),
     .read_enable  (tag_read_enable),
     .read_addr    (s1_set),
     .read_data    (tag_read[3]),
@@ -1486,6 +1493,7 @@ module mpc_bank #(
   mpc_ram_256x64 u_data3 (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_enable  (scan_en),
     .enable       (data_enable[3]),
     .write        (data_write[3]),
     .addr         (data_addr[3]),
@@ -1505,6 +1513,7 @@ module mpc_bank #(
   mpc_regfile_32x46 u_tag4 (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_enable  (scan_en),
     .read_enable  (tag_read_enable),
     .read_addr    (s1_set),
     .read_data    (tag_read[4]),
@@ -1524,6 +1533,7 @@ module mpc_bank #(
   mpc_ram_256x64 u_data4 (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_enable  (scan_en),
     .enable       (data_enable[4]),
     .write        (data_write[4]),
     .addr         (data_addr[4]),
@@ -1543,6 +1553,7 @@ module mpc_bank #(
   mpc_regfile_32x46 u_tag5 (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_enable  (scan_en),
     .read_enable  (tag_read_enable),
     .read_addr    (s1_set),
     .read_data    (tag_read[5]),
@@ -1562,6 +1573,7 @@ module mpc_bank #(
   mpc_ram_256x64 u_data5 (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_enable  (scan_en),
     .enable       (data_enable[5]),
     .write        (data_write[5]),
     .addr         (data_addr[5]),
@@ -1581,6 +1593,7 @@ module mpc_bank #(
   mpc_regfile_32x46 u_tag6 (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_enable  (scan_en),
     .read_enable  (tag_read_enable),
     .read_addr    (s1_set),
     .read_data    (tag_read[6]),
@@ -1600,6 +1613,7 @@ module mpc_bank #(
   mpc_ram_256x64 u_data6 (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_enable  (scan_en),
     .enable       (data_enable[6]),
     .write        (data_write[6]),
     .addr         (data_addr[6]),
@@ -1619,6 +1633,7 @@ module mpc_bank #(
   mpc_regfile_32x46 u_tag7 (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_enable  (scan_en),
     .read_enable  (tag_read_enable),
     .read_addr    (s1_set),
     .read_data    (tag_read[7]),
@@ -1638,6 +1653,7 @@ module mpc_bank #(
   mpc_ram_256x64 u_data7 (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_enable  (scan_en),
     .enable       (data_enable[7]),
     .write        (data_write[7]),
     .addr         (data_addr[7]),

@@ -5,6 +5,7 @@
 module mpc_ram_256x64 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   // functional port
   input  logic        enable,
@@ -31,6 +32,7 @@ module mpc_ram_256x64 (
   logic        test_access;
   logic        compare_pending;
   logic        compare_value;
+  logic        macro_clk;
 
   // input multiplexer
   assign test_access      = mbist_enable & (mbist_write | mbist_read);
@@ -39,8 +41,17 @@ module mpc_ram_256x64 (
   assign macro_addr       = mbist_active ? mbist_addr : addr;
   assign macro_write_data = mbist_active ? {64{mbist_value}} : write_data;
 
+  // The macro's clock runs only in the cycles that it is enabled, since the
+  // macro draws its clock power on every edge whether enabled or not.
+  mpc_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (macro_enable),
+    .test_enable (test_enable),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram_256x64 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (macro_enable),
     .we_in   (macro_write),
     .addr_in (macro_addr),

@@ -5,6 +5,7 @@
 module mpc_regfile_32x46 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   // functional read port
   input  logic        read_enable,
@@ -35,6 +36,8 @@ module mpc_regfile_32x46 (
   logic [45:0] macro_write_data;
   logic        compare_pending;
   logic        compare_value;
+  logic        read_clk;
+  logic        write_clk;
 
   // input multiplexer
   // The register file has 32 words, so it takes part only in the first 32
@@ -46,12 +49,29 @@ module mpc_regfile_32x46 (
   assign macro_write_addr   = mbist_active ? mbist_addr[4:0] : write_addr;
   assign macro_write_data   = mbist_active ? {46{mbist_value}} : write_data;
 
+  // Each port's clock runs only in the cycles that the port is enabled,
+  // since the macro draws its clock power on every edge whether enabled
+  // or not.
+  mpc_clock_gate u_read_clock_gate (
+    .clk         (clk),
+    .enable      (macro_read_enable),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
+
+  mpc_clock_gate u_write_clock_gate (
+    .clk         (clk),
+    .enable      (macro_write_enable),
+    .test_enable (test_enable),
+    .gated_clk   (write_clk)
+  );
+
   fakeregfile_32x46 u_macro (
-    .rclk      (clk),
+    .rclk      (read_clk),
     .ren_in    (macro_read_enable),
     .raddr_in  (macro_read_addr),
     .rdata_out (read_data),
-    .wclk      (clk),
+    .wclk      (write_clk),
     .wen_in    (macro_write_enable),
     .waddr_in  (macro_write_addr),
     .wdata_in  (macro_write_data),

@@ -551,6 +551,7 @@ module mpc_top (
   mpc_ram_256x64 u_staging0 (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .test_enable  (scan_en),
     .enable       (staging_enable[0]),
     .write        (staging_write[0]),
     .addr         (staging_addr[0]),
@@ -569,6 +570,7 @@ module mpc_top (
   mpc_ram_256x64 u_staging1 (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .test_enable  (scan_en),
     .enable       (staging_enable[1]),
     .write        (staging_write[1]),
     .addr         (staging_addr[1]),
@@ -625,6 +627,7 @@ module mpc_top (
   mpc_ram_256x32 u_table (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .test_enable  (scan_en),
     .enable       (table_enable),
     .write        (table_write),
     .addr         (table_addr),

@@ -117,9 +117,16 @@ set levels 7
 if {[info exists ::env(SRAM_CLOCK_LEVELS)]} {
   set levels $::env(SRAM_CLOCK_LEVELS)
 }
+
+# A gated pin lies behind its gate and the buffer at the pin, about 60 ps
+# more than a free one, so its gate may climb two nets higher. Held to the
+# bank's five nets, the data gates left u_data0 and u_data1 64 ps behind the
+# register mean at SS.
+set gated_levels [expr {$levels + 2}]
 set choices {}
 foreach input $::sram_inputs {
   set tap   [$input getNet]
+  set input_levels [expr {[string match ICG* [[[$input getInst] getMaster] getName]] ? $gated_levels : $levels}]
   set nets  {}
   foreach iterm [$tap getITerms] {
     if {[$iterm isInputSignal] && [$iterm getInst] ne [$input getInst]} {
@@ -134,7 +141,7 @@ foreach input $::sram_inputs {
     lappend nets $tap
   }
   lappend nets $tap
-  while {[llength $nets] < $levels} {
+  while {[llength $nets] < $input_levels} {
     set driver [[lindex $nets end] getFirstOutput]
     if {$driver eq "NULL"} {
       break
@@ -175,7 +182,7 @@ foreach input $::sram_inputs {
   lappend choices [list $input $nets {} {}]
 }
 
-for {set level 0} {$level < $levels} {incr level} {
+for {set level 0} {$level < $gated_levels} {incr level} {
   foreach choice $choices {
     lassign $choice input nets
     $input disconnect
