@@ -92,7 +92,10 @@ or not the macro is enabled. Each bank is counted at the 67.5 mW of its own
 run. The own analysis at the specification's SRAM figures reads 1.743% and
 1.700% at 141.3 mW and passes. Gating each macro's clock with its enable
 would cut the Liberty power at the cause. That change alters the clock
-structure and needs its design review first, so it is not in this release.
+structure and needed its design review first, so it is not in this
+release. It came after the release (9b715bc): the routed gated bank reads
+15.36 mW (bank_22), and sign-off's IR check on this release's top grid with
+each bank at that power reads 1.46% (``runs/bank_22_sram_clock_gates.rst``).
 
 **Own checks open under their pending rows:**
 

@@ -34,8 +34,22 @@ coverage, mutants, equivalence and levels pass. The slew pin that release
 round, which reads the second round's changes on the extraction. Flat
 timing passes in every mode at both corners.
 
-**RTL freeze** is declared at commit 8a5754a, the last change to `rtl/`.
-Later RTL changes need a reason from a report, a review or a failing test.
+**After release 1.1, the main line gates every SRAM clock with its enable**
+(9b715bc, `runs/bank_22_sram_clock_gates.rst`). Sign-off's power report
+charged each macro clock edge whether the macro was enabled or not, which
+gave each bank 67.5 mW and the top its IR miss. With the gates, reviewed as
+an architecture change (design review C1 and C2), the routed bank reads
+15.36 mW and 0.29% of drop in sign-off (bank_22, before its ECO), and
+sign-off's IR check on top_33's grid with each bank at that power reads
+1.46%, under the 1.8% share. The top has not yet been rebuilt on gated
+banks, and no whole `make signoff` has been run at this revision. The
+targets table below gives the release 1.1 figures unless a row names
+another run.
+
+**RTL freeze** is declared at commit 8a5754a. The one later RTL change is
+the SRAM clock gating of 9b715bc, made for the power report named in its
+commit. Later RTL changes need a reason from a report, a review or a
+failing test.
 
 ## Targets and results
 
@@ -66,7 +80,7 @@ sources. Runs named bank_NN and top_NN are rows of `runs/README.rst`;
 | Scan shift through every chain, routed | passes | bank 8 of 8 (783 shift cycles), top 32 of 32 (864 shift cycles), zero delay, Icarus | met | `make gate-sim` on bank_21, top_33 (release 1.1 run) | aff652a |
 | No control output unknown after reset | none | 15 of 15 known, Icarus, routed netlists | met | `make gate-sim` on bank_21, top_33 (release 1.1 run) | aff652a |
 | Static IR drop, bank | 0.6% at the higher power | signoff passes at 67.5 mW; own 0.547% (VDD) and 0.574% (VSS) at 31.5 mW | met | signoff and `make ir-bank` on bank_20 | 875bdbd |
-| Static IR drop, top | 1.8% at the higher power | signoff 3.75% (VDD) and 3.66% (VSS) with each bank at its own run's 67.5 mW; own 1.743% and 1.700% at 141.3 mW at the specification's SRAM figures, on the grid of specification section 9.4 | open (signoff) | signoff and `make ir-top` on top_33 (release 1.1 run) | aff652a |
+| Static IR drop, top | 1.8% at the higher power | signoff 3.75% (VDD) and 3.66% (VSS) with each bank at its own run's 67.5 mW; own 1.743% and 1.700% at 141.3 mW at the specification's SRAM figures, on the grid of specification section 9.4; with the SRAM clocks gated (9b715bc), signoff's IR check on the same grid with each bank at bank_22's 15.36 mW reads 1.46%, an estimate until the top is rebuilt | open (signoff) | signoff and `make ir-top` on top_33 (release 1.1 run) | aff652a |
 | Routing, DRC, LVS | clean | bank clean; top clean: the router at 0 violations after the ECO, DRC and LVS pass | met | signoff on bank_21, top_33 (release 1.1 run) | aff652a |
 | Murphi models | under 5 minutes each | 33 s and 215 s, no error | met | `make model` | 9f00182 |
 
@@ -134,17 +148,18 @@ These are open at this revision. Each has its row in `signoff/pending`.
   the ECO routes the nets in violation again from new guides (top_15,
   top_16, top_19).
 - Static IR drop at the top is over its share in sign-off: 3.75% on VDD
-  and 3.66% on VSS on top_22, top_27 and top_28, with the grid of specification section 9.4
-  (4.83% and 5.08% on the stock grid of top_19). Sign-off counts each bank
-  at 67.5 mW, its own run's figure at the kit Liberty's macro power, where
-  the own analysis puts the banks at 31.5 mW at the specification's SRAM
-  figures. The own analysis passes there (1.743% and 1.700% at 140.6 mW).
-  Gating the SRAM clocks with their enables would cut the Liberty power,
-  and needs the design review that an RTL change of the clock structure
-  requires.
-- Macro clock gates were specified, reviewed and brought to the tree step
-  in a trial, but the tree step's hold repair did not converge with them,
-  so they are not in the design (`runs/bank_13_macro_clock_gates.rst`).
+  and 3.66% on VSS on top_22, top_27, top_28 and top_33, with the grid of
+  specification section 9.4 (4.83% and 5.08% on the stock grid of top_19).
+  Sign-off counted each bank at 67.5 mW, its own run's figure at the kit
+  Liberty's macro power, which charges every SRAM clock edge. The main line
+  now gates each SRAM clock with its enable (9b715bc): the routed gated
+  bank reads 15.36 mW (bank_22), and sign-off's IR on top_33's grid at that
+  bank power reads 1.46%. The top has not been rebuilt on gated banks, so
+  the row stays open until a whole `make signoff` reads it.
+- No bench run observes an SRAM clock gate, since an idle edge changes no
+  output. A bench check that did was refused by sign-off's rule that a
+  bench must not reach inside the design. Sign-off's power check, which
+  takes the clock pins' activity from the workload, measures the gates.
 - The ECO stage (`flow/scripts/eco.tcl`, inside `bank-final` and
   `top-final`) costs a full detailed routing pass each round: about an hour
   for the bank and half an hour for the top on 8 threads
