@@ -48,17 +48,21 @@ all: top-final
 # The top does the same (a repair-only round on top_13 estimated -15.7 ps
 # once its last buffers were in). Each round also routes again the nets
 # that its input's last detailed routing report names.
-# On the top, two sessions with the fast corner alone, in the capture mode
-# and then in the shift mode, first time each round's input and write the
+# At both levels, two sessions with the fast corner alone, in the capture
+# mode and then in the shift mode, first time each round's input and write the
 # edits that the two-corner round carries out (see flow/scripts/eco_fast.tcl).
 # The top's third round reads the second round's changes on the extraction:
 # on top_31, place10753/A rose in the second round from 218.6 ps to
 # 321.7 ps of slew at SS (limit 320 ps), which that round read only on its
 # estimates. A third round cleared it on copies of top_28 (top_29) and of
 # top_31 (top_32: setup +28.0 ps, hold +5.2 ps, clock slew 54.8 ps).
+# The bank's rounds have the fast-corner sessions too: bank_23's two hold
+# misses in sign-off at FF (-0.9 ps from wmark_value[9] into wmark[9] in
+# func, -0.3 ps into bubble_hold[2] in shift) were left by its two-corner
+# rounds, which time hold on estimates with a margin of 10 ps.
 BANK_ECO_SETUP_MARGINS = 0 30
 TOP_ECO_SETUP_MARGINS  = 0 30 30
-BANK_ECO_FAST          =
+BANK_ECO_FAST          = 1
 TOP_ECO_FAST           = 1
 
 define eco_stage

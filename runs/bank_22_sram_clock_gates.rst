@@ -67,9 +67,12 @@ activity from the workload.
 -----------
 
 Both runs were built from synthesis in a folder of their own, bank_22 at 6
-threads and bank_23 from bank_22's placement at 4 threads. bank_22 was
-stopped after the flow's final report, before the ECO stage, and its
-sign-off power, IR, slack and clocks were run on that database.
+threads and bank_23 from bank_22's placement at 4 threads through detailed
+routing, then at 8 threads from the final report through the ECO stage's
+two rounds. bank_22 was stopped after the flow's final report, before the
+ECO stage, and its sign-off power, IR, slack and clocks were run on that
+database. bank_23 is built from the sources of 9b715bc and went through
+the whole sign-off run and the project's clock tree and cell checks.
 
 The clock tree step's own line::
 
@@ -94,6 +97,46 @@ bank_22's setup miss lies on paths from the fill engine's state to the
 input register ``i1_entry`` (14 endpoints, -317.5 ps in all), which the ECO
 stage repairs on every routed bank. bank_23's global route read -47.1 ps.
 
+bank_23 after its ECO stage, in sign-off and the own checks:
+
+===============================  ==============  ===================
+Figure                           bank_21         bank_23
+===============================  ==============  ===================
+Setup at SS, worst mode          +29.2 ps        +25.9 ps
+Hold at FF, worst mode           +2.6 ps         -0.9 ps
+Port skew (limit 55.6 ps)        passes          59.2 ps
+Clock slew at TT                 passes          45.7 ps
+Router violations, DRC, LVS      0, clean        0, clean
+Own check, SRAM pins at SS       2 outside       all 24 within
+Own check, register skew SS/FF   93.4/79.1 ps    100.5/95.5 ps
+===============================  ==============  ===================
+
+The own clock tree check reads the SRAM pins at 278.7 to 329.1 ps against
+a register mean of 304.9 ps at SS, and at 186.7 to 221.7 ps against
+192.6 ps at FF, so the u_tag7 miss of bank_21 is gone. Sign-off fails two
+items that bank_21 passed:
+
+::
+
+   fail hold/func/FF: -0.000879 ns (at least 0), wmark_value[9] to wmark[9]$_DFF_PN0_/D; 1 of 9147 endpoints miss
+   fail hold/shift/FF: -0.000284 ns (at least 0), u_queue.g_payload[7].slot_set[1]$_DFF_P_/QN to bubble_hold[2]$_DFFE_PN0P_/D; 1 of 9147 endpoints miss
+   fail port_skew/func/SS/core_clk: 0.059206 ns (at most 0.05555), r1_entry[3]$_DFF_P_/CLK at 0.3399, mean 0.2807; 39 of 2642 port registers over
+
+The port registers' spread grew because the gates changed the register
+tree's leaves; the latest port register ``r1_entry[3]`` is 59.2 ps behind
+the mean. The one hold miss in func ends on a port register too:
+``wmark[9]`` takes the input ``wmark_value[9]``. Neither miss is repaired
+in bank_23; the ECO stage's port register step and the bank's fast-corner
+sessions, which bank_24 brings in (``runs/bank_24_port_skew.rst``), are
+aimed at them.
+
+The design, mutant, gate-level simulation, power and IR items of bank_23's
+sign-off run failed only because its copy of the bench still held a check
+that reached inside the design, which sign-off refuses (``bench/inside``);
+that check was not kept. Their rerun on the bench of 9b715bc was cut off
+when the machine that held bank_23 was replaced, and has no result, so
+bank_23's power and IR are not known; bank_22's are above.
+
 4 The top's drop at the gated banks' power
 ------------------------------------------
 
@@ -116,8 +159,8 @@ whole top has not yet been rebuilt on gated banks.
 5 Not run
 ---------
 
-- bank_23 through its ECO stage, its sign-off and the own checks (the
-  figures above end at the clock tree and global route);
+- bank_23's views, and the own checks other than the clock tree and
+  cells;
 - the top on gated banks, and with them the top's timing, IR and the own
   checks;
 - gate-level simulation of the gated netlists.

@@ -54,6 +54,24 @@ export MAX_ROUTING_LAYER = M6
 export DETAILED_ROUTE_END_ITERATION ?= 20
 
 # -----------------------------------------------------------------------------
+# ECO on the routed bank
+# -----------------------------------------------------------------------------
+# Port registers more than ECO_PORT_SKEW_TARGET (ps, late arrival at SS)
+# from the mean register clock arrival move to the nearest leaf of their
+# clock branch within ECO_PORT_SKEW_REACH (um) whose registers are clocked
+# within ECO_PORT_SKEW_LEAF of the mean, whose worst slew at SS is under
+# ECO_PORT_SKEW_SLEW and which drives fewer than ECO_PORT_SKEW_LOADS loads
+# (eco_clock.tcl). Sign-off allows 55.6 ps at every corner (5% of the
+# period); bank_23 read 59.2 ps at SS, with 39 port registers over. The
+# target leaves 10 ps for the rerouted clock nets, and the slew bound keeps
+# one more load under the 60 ps that sign-off allows at TT, as on the top.
+export ECO_PORT_SKEW_TARGET = 45
+export ECO_PORT_SKEW_LEAF   = 20
+export ECO_PORT_SKEW_REACH  = 40
+export ECO_PORT_SKEW_SLEW   = 52
+export ECO_PORT_SKEW_LOADS  = 30
+
+# -----------------------------------------------------------------------------
 # Views
 # -----------------------------------------------------------------------------
 # Slew limit on the view's input pins: the kit's default_max_transition, the

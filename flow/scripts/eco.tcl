@@ -295,6 +295,13 @@ if {[env_var_exists_and_non_empty ECO_CLOCK_MOVE_LIMIT]} {
   move_clock_pins [clock_pin_moves]
 }
 
+# Port registers over ECO_PORT_SKEW_TARGET from the mean register clock
+# arrival at SS move to a leaf of their branch near the mean (eco_clock.tcl).
+if {[env_var_exists_and_non_empty ECO_PORT_SKEW_TARGET]} {
+  source $::env(FLOW_SCRIPTS)/eco_clock.tcl
+  move_port_registers [port_register_moves]
+}
+
 repair_slew_by_sizing 0
 set extracted_slew_pins [slew_violators]
 set extracted_capacitance_pin [capacitance_violator]

@@ -163,3 +163,151 @@ proc move_clock_pins {moves} {
   }
   return $moved
 }
+
+# -----------------------------------------------------------------------------
+# Port registers near the mean
+# -----------------------------------------------------------------------------
+# Sign-off holds the registers on port paths within 5% of the period of the
+# mean register clock arrival at every corner. The SRAM clock gates changed
+# the bank's leaves, and bank_23 put 39 port registers over that limit at
+# SS, the latest r1_entry[3] at 339.9 ps against a mean of 280.7 ps
+# (59.2 ps, limit 55.6 ps); its one hold miss at FF, from wmark_value[9]
+# into wmark[9], ends on a late port register as well. A port register
+# more than ECO_PORT_SKEW_TARGET from the mean at SS moves to the nearest
+# leaf net of its clock branch within ECO_PORT_SKEW_REACH (um) whose
+# registers are clocked within ECO_PORT_SKEW_LEAF of the mean, whose worst
+# slew is under ECO_PORT_SKEW_SLEW and which drives fewer than
+# ECO_PORT_SKEW_LOADS loads. The times are the late arrivals of the
+# session's slow corner, in ps.
+
+# The register cells of the core clock, by name, and their mean clock
+# arrival, macros left out (as in the tree step).
+proc register_clock_arrivals {} {
+  set registers [dict create]
+  set sum 0.0
+  foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[[sta::sta_to_db_inst $cell] isBlock]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq {}} {
+      continue
+    }
+    dict set registers [get_full_name $cell] [list $pin $arrival]
+    set sum [expr {$sum + $arrival}]
+  }
+  if {[dict size $registers] == 0} {
+    error "eco_clock.tcl: no register of core_clk has a clock arrival"
+  }
+  return [list $registers [expr {$sum / [dict size $registers]}]]
+}
+
+# Clock pins of the registers on port paths: the ends of paths from the
+# inputs and the starts of paths to the outputs, the clock and the scan
+# controls left out.
+proc port_register_pins {registers} {
+  set skip [list [get_full_name [get_ports clk]] $::env(SCAN_ENABLE_PORT) $::env(TEST_MODE_PORT)]
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni $skip} {
+      lappend inputs $port
+    }
+  }
+  set found [dict create]
+  foreach pin [concat [all_fanout -from $inputs -endpoints_only -flat] \
+                 [all_fanin -to [all_outputs] -startpoints_only -flat]] {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {[llength $cell] != 1} {
+      continue
+    }
+    set name [get_full_name $cell]
+    if {[dict exists $registers $name]} {
+      dict set found $name [lindex [dict get $registers $name] 0]
+    }
+  }
+  return [dict values $found]
+}
+
+# The moves, as {pin from-net to-net distance arrival}, for every port
+# register clock pin over the target. A pin without a suitable leaf is
+# listed with an empty target.
+proc port_register_moves {} {
+  set target    $::env(ECO_PORT_SKEW_TARGET)
+  set reach     $::env(ECO_PORT_SKEW_REACH)
+  set near      $::env(ECO_PORT_SKEW_LEAF)
+  set max_slew  $::env(ECO_PORT_SKEW_SLEW)
+  set max_loads $::env(ECO_PORT_SKEW_LOADS)
+  lassign [register_clock_arrivals] registers mean
+  set port_pins [port_register_pins $registers]
+  set leaves [clock_leaves]
+  set leaf_of [dict create]
+  dict for {name leaf} $leaves {
+    foreach pin [dict get $leaf pins] {
+      dict set leaf_of [get_full_name $pin] $name
+    }
+  }
+  set moves {}
+  set added [dict create]
+  set worst 0.0
+  foreach pin $port_pins {
+    set arrival [get_property $pin arrival_max_rise]
+    set off [expr {abs($arrival - $mean)}]
+    set worst [expr {max($worst, $off)}]
+    if {$off <= $target || ![dict exists $leaf_of [get_full_name $pin]]} {
+      continue
+    }
+    set name [dict get $leaf_of [get_full_name $pin]]
+    set branch [dict get $leaves $name branch]
+    lassign [pin_xy $pin] px py
+    set best {}
+    set best_distance $reach
+    dict for {other candidate} $leaves {
+      if {$other eq $name || $branch eq {} || [dict get $candidate branch] ne $branch} {
+        continue
+      }
+      set extra 0
+      if {[dict exists $added $other]} {
+        set extra [dict get $added $other]
+      }
+      if {[dict get $candidate loads] + $extra >= $max_loads
+          || [dict get $candidate slew] > $max_slew
+          || abs([dict get $candidate arrival] - $mean) > $near} {
+        continue
+      }
+      lassign [dict get $candidate xy] dx dy
+      set distance [expr {abs($dx - $px) + abs($dy - $py)}]
+      if {$distance < $best_distance} {
+        set best $other
+        set best_distance $distance
+      }
+    }
+    if {$best ne {}} {
+      dict incr added $best
+    }
+    lappend moves [list [get_full_name $pin] $name $best $best_distance $arrival]
+  }
+  utl::info FLW 985 [format "%d port registers, mean register clock arrival %.1f ps at SS, the furthest port register %.1f ps from it, %d over %.1f ps." \
+    [llength $port_pins] $mean $worst [llength $moves] $target]
+  return [list $mean $moves]
+}
+
+proc move_port_registers {plan} {
+  lassign $plan mean moves
+  set moved 0
+  foreach move $moves {
+    lassign $move pin_name from to distance arrival
+    if {$to eq {}} {
+      utl::warn FLW 986 [format "Port register clock pin %s at %.1f ps (mean %.1f ps) on %s: no leaf of its branch near the mean within reach." \
+        $pin_name $arrival $mean $from]
+      continue
+    }
+    set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+    $iterm disconnect
+    $iterm connect [sta::sta_to_db_net [get_nets $to]]
+    incr moved
+    utl::info FLW 987 [format "Port register clock pin %s at %.1f ps (mean %.1f ps) moves from %s to %s, whose driver stands %.1f um away." \
+      $pin_name $arrival $mean $from $to $distance]
+  }
+  return $moved
+}
