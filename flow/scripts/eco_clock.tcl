@@ -215,8 +215,8 @@ proc port_register_pins {registers} {
     }
   }
   set found [dict create]
-  foreach pin [concat [all_fanout -from $inputs -endpoints_only -flat] \
-                 [all_fanin -to [all_outputs] -startpoints_only -flat]] {
+  foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
+                 [get_fanin -to [all_outputs] -startpoints_only -flat]] {
     set cell [get_cells -quiet -of_objects $pin]
     if {[llength $cell] != 1} {
       continue
@@ -240,6 +240,9 @@ proc port_register_moves {} {
   set max_loads $::env(ECO_PORT_SKEW_LOADS)
   lassign [register_clock_arrivals] registers mean
   set port_pins [port_register_pins $registers]
+  if {[env_var_exists_and_non_empty ECO_PORT_SKEW_CLONE]} {
+    clone_drivers $mean [late_leaf_clones $mean $port_pins]
+  }
   set leaves [clock_leaves]
   set leaf_of [dict create]
   dict for {name leaf} $leaves {
@@ -290,6 +293,92 @@ proc port_register_moves {} {
   utl::info FLW 985 [format "%d port registers, mean register clock arrival %.1f ps at SS, the furthest port register %.1f ps from it, %d over %.1f ps." \
     [llength $port_pins] $mean $worst [llength $moves] $target]
   return [list $mean $moves]
+}
+
+# Where a whole leaf is late, no leaf near the mean stands within reach of
+# its registers. In bank_24's tree step the port registers of the south-west
+# corner (r1_entry, r1_id, r1_seq) sat on ten leaves at 359 to 366 ps
+# against a mean of 312.4 ps. Their leaf buffers are 10 of the 18 loads of
+# one level-three net (clknet_3_0_0_clk_regs), which reaches them 65 to
+# 69 ps after its driver's input, where the other level-three nets take
+# about 55 ps. Moving those leaf buffers one net up, to the driver's input
+# net, put 66 um of wire on it, and every register below it came later
+# (on the tree-step database: 299 port registers over the target, against
+# 85 before). Instead, the driver of such a net gets a copy beside it, on
+# the same input net, and the late leaves' buffers move to the copy, so
+# that each of the two nets carries about half the load.
+# ECO_PORT_SKEW_CLONE names the copy's cell.
+proc late_leaf_clones {mean port_pins} {
+  set target $::env(ECO_PORT_SKEW_TARGET)
+  set late [dict create]
+  foreach pin $port_pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival - $mean > $target} {
+      set net [get_full_name [get_nets -of_objects $pin]]
+      if {![dict exists $late $net] || $arrival > [dict get $late $net]} {
+        dict set late $net $arrival
+      }
+    }
+  }
+  # {upper net: {leaf buffer input pins}}
+  set groups [dict create]
+  dict for {name latest} $late {
+    set driver [get_pins -quiet -of_objects [get_nets $name] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set cell [get_cells -of_objects $driver]
+    if {![get_property [get_lib_cells -of_objects $cell] is_buffer]} {
+      continue
+    }
+    set input [get_pins -of_objects $cell -filter "direction == input"]
+    dict lappend groups [get_full_name [get_nets -of_objects $input]] $input
+  }
+  set plans {}
+  dict for {upper inputs} $groups {
+    set driver [get_pins -quiet -of_objects [get_nets $upper] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set cell [get_cells -of_objects $driver]
+    set loads [get_pins -of_objects [get_nets $upper] -filter "direction == input"]
+    # Only a buffer's net, and only where the late leaves are not all of it
+    if {![get_property [get_lib_cells -of_objects $cell] is_buffer] || [llength $inputs] >= [llength $loads]} {
+      continue
+    }
+    lappend plans [list [get_full_name $cell] $upper $inputs [llength $loads]]
+  }
+  return $plans
+}
+
+proc clone_drivers {mean plans} {
+  set master [[ord::get_db] findMaster $::env(ECO_PORT_SKEW_CLONE)]
+  if {$master eq "NULL"} {
+    utl::error FLW 988 "No cell $::env(ECO_PORT_SKEW_CLONE) for the clock driver copies."
+  }
+  set cloned 0
+  foreach plan $plans {
+    lassign $plan cell_name upper inputs load_count
+    set driver [sta::sta_to_db_inst [get_cells $cell_name]]
+    set index [incr ::eco_clock_clones]
+    set clone [odb::dbInst_create $::block $master eco_clock_copy_$index]
+    set net [odb::dbNet_create $::block eco_clock_copy_net_$index]
+    $net setSigType CLOCK
+    set driver_input [sta::sta_to_db_pin [get_pins -of_objects [get_cells $cell_name] -filter "direction == input"]]
+    [$clone findITerm A] connect [$driver_input getNet]
+    [$clone findITerm Y] connect $net
+    $clone setLocation {*}[$driver getLocation]
+    $clone setPlacementStatus PLACED
+    foreach input $inputs {
+      set iterm [sta::sta_to_db_pin $input]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    incr cloned
+    utl::info FLW 989 [format "Clock driver %s: a copy beside it drives %d of the %d leaf buffers of %s, whose port registers are late (mean %.1f ps)." \
+      $cell_name [llength $inputs] $load_count $upper $mean]
+  }
+  return $cloned
 }
 
 proc move_port_registers {plan} {
