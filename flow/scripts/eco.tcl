@@ -297,9 +297,12 @@ if {[env_var_exists_and_non_empty ECO_CLOCK_MOVE_LIMIT]} {
 
 # Port registers over ECO_PORT_SKEW_TARGET from the mean register clock
 # arrival at SS move to a leaf of their branch near the mean (eco_clock.tcl).
+# The copies of clock drivers that it plans go in below, after the
+# estimates.
 if {[env_var_exists_and_non_empty ECO_PORT_SKEW_TARGET]} {
   source $::env(FLOW_SCRIPTS)/eco_clock.tcl
-  move_port_registers [port_register_moves]
+  set port_skew_plan [port_register_moves]
+  move_port_registers $port_skew_plan
 }
 
 repair_slew_by_sizing 0
@@ -323,6 +326,11 @@ report_slack "Sized on the extracted parasitics"
 # +0.9 ps). The sizing above and the reports before it read the extraction.
 estimate_parasitics -global_routing
 report_slack "Estimated from the global routes"
+
+if {[info exists port_skew_plan]} {
+  clone_drivers {*}[lreplace $port_skew_plan 1 1]
+  report_slack "Clock driver copies"
+}
 
 # Edits of the fast-corner sessions (eco_fast.tcl), which this session cannot
 # time: delay cells on the reset synchronizers and at the remaining hold

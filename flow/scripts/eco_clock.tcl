@@ -240,8 +240,18 @@ proc port_register_moves {} {
   set max_loads $::env(ECO_PORT_SKEW_LOADS)
   lassign [register_clock_arrivals] registers mean
   set port_pins [port_register_pins $registers]
+  # The leaves that go to a driver's copy keep their registers.
+  set clones {}
+  set cloned [dict create]
   if {[env_var_exists_and_non_empty ECO_PORT_SKEW_CLONE]} {
-    clone_drivers $mean [late_leaf_clones $mean $port_pins]
+    set clones [late_leaf_clones $mean $port_pins]
+    foreach plan $clones {
+      foreach input [lindex $plan 2] {
+        set cell [get_cells -of_objects [get_pins $input]]
+        set output [get_pins -of_objects $cell -filter "direction == output"]
+        dict set cloned [get_full_name [get_nets -of_objects $output]] 1
+      }
+    }
   }
   set leaves [clock_leaves]
   set leaf_of [dict create]
@@ -261,6 +271,9 @@ proc port_register_moves {} {
       continue
     }
     set name [dict get $leaf_of [get_full_name $pin]]
+    if {[dict exists $cloned $name]} {
+      continue
+    }
     set branch [dict get $leaves $name branch]
     lassign [pin_xy $pin] px py
     set best {}
@@ -290,9 +303,9 @@ proc port_register_moves {} {
     }
     lappend moves [list [get_full_name $pin] $name $best $best_distance $arrival]
   }
-  utl::info FLW 985 [format "%d port registers, mean register clock arrival %.1f ps at SS, the furthest port register %.1f ps from it, %d over %.1f ps." \
-    [llength $port_pins] $mean $worst [llength $moves] $target]
-  return [list $mean $moves]
+  utl::info FLW 985 [format "%d port registers, mean register clock arrival %.1f ps at SS, the furthest port register %.1f ps from it; %d clock drivers to copy, %d register clock pins over %.1f ps to move." \
+    [llength $port_pins] $mean $worst [llength $clones] [llength $moves] $target]
+  return [list $mean $moves $clones]
 }
 
 # Where a whole leaf is late, no leaf near the mean stands within reach of
@@ -307,7 +320,10 @@ proc port_register_moves {} {
 # 85 before). Instead, the driver of such a net gets a copy beside it, on
 # the same input net, and the late leaves' buffers move to the copy, so
 # that each of the two nets carries about half the load.
-# ECO_PORT_SKEW_CLONE names the copy's cell.
+# ECO_PORT_SKEW_CLONE names the copy's cell. The copies are planned on the
+# extraction with the pin moves, and put in once the parasitics are
+# estimated from the global routes: a net made before that stopped the
+# estimate (EST-0005, first round of bank_24).
 proc late_leaf_clones {mean port_pins} {
   set target $::env(ECO_PORT_SKEW_TARGET)
   set late [dict create]
@@ -332,7 +348,7 @@ proc late_leaf_clones {mean port_pins} {
       continue
     }
     set input [get_pins -of_objects $cell -filter "direction == input"]
-    dict lappend groups [get_full_name [get_nets -of_objects $input]] $input
+    dict lappend groups [get_full_name [get_nets -of_objects $input]] [get_full_name $input]
   }
   set plans {}
   dict for {upper inputs} $groups {
@@ -370,7 +386,7 @@ proc clone_drivers {mean plans} {
     $clone setLocation {*}[$driver getLocation]
     $clone setPlacementStatus PLACED
     foreach input $inputs {
-      set iterm [sta::sta_to_db_pin $input]
+      set iterm [sta::sta_to_db_pin [get_pins $input]]
       $iterm disconnect
       $iterm connect $net
     }
