@@ -368,31 +368,33 @@ proc late_leaf_clones {mean port_pins} {
 }
 
 proc clone_drivers {mean plans} {
-  set master [[ord::get_db] findMaster $::env(ECO_PORT_SKEW_CLONE)]
-  if {$master eq "NULL"} {
+  set master [lindex [get_lib_cells -quiet */$::env(ECO_PORT_SKEW_CLONE)] 0]
+  if {$master eq {}} {
     utl::error FLW 988 "No cell $::env(ECO_PORT_SKEW_CLONE) for the clock driver copies."
   }
   set cloned 0
   foreach plan $plans {
     lassign $plan cell_name upper inputs load_count
-    set driver [sta::sta_to_db_inst [get_cells $cell_name]]
+    set driver [get_cells $cell_name]
+    set above [get_nets -of_objects [get_pins -of_objects $driver -filter "direction == input"]]
+    lassign [[sta::sta_to_db_inst $driver] getLocation] x y
+    set dbu [$::block getDbUnitsPerMicron]
     set index [incr ::eco_clock_clones]
-    set clone [odb::dbInst_create $::block $master eco_clock_copy_$index]
-    set net [odb::dbNet_create $::block eco_clock_copy_net_$index]
-    $net setSigType CLOCK
-    set driver_input [sta::sta_to_db_pin [get_pins -of_objects [get_cells $cell_name] -filter "direction == input"]]
-    [$clone findITerm A] connect [$driver_input getNet]
-    [$clone findITerm Y] connect $net
-    $clone setLocation {*}[$driver getLocation]
-    $clone setPlacementStatus PLACED
-    foreach input $inputs {
-      set iterm [sta::sta_to_db_pin [get_pins $input]]
-      $iterm disconnect
-      $iterm connect $net
-    }
+    # The copy goes in through the resizer, which keeps the estimated
+    # parasitics whole: a net made by odb stopped repair_timing with
+    # EST-0104 (first round of bank_24). It then takes its input from the
+    # driver's input net.
+    insert_buffer -buffer_cell $master -net [get_nets $upper] -load_pins [get_pins $inputs] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name eco_clock_copy_$index -net_name eco_clock_copy_net_$index
+    set copy_net [sta::sta_to_db_net [get_nets -of_objects [get_pins [lindex $inputs 0]]]]
+    set copy [[$copy_net getFirstOutput] getInst]
+    set copy_input [$copy findITerm A]
+    $copy_input disconnect
+    $copy_input connect [sta::sta_to_db_net $above]
     incr cloned
-    utl::info FLW 989 [format "Clock driver %s: a copy beside it drives %d of the %d leaf buffers of %s, whose port registers are late (mean %.1f ps)." \
-      $cell_name [llength $inputs] $load_count $upper $mean]
+    utl::info FLW 989 [format "Clock driver %s: a copy %s beside it drives %d of the %d leaf buffers of %s, whose port registers are late (mean %.1f ps)." \
+      $cell_name [$copy getName] [llength $inputs] $load_count $upper $mean]
   }
   return $cloned
 }
