@@ -312,14 +312,14 @@ proc port_register_moves {} {
 # its registers. In bank_24's tree step the port registers of the south-west
 # corner (r1_entry, r1_id, r1_seq) sat on ten leaves at 359 to 366 ps
 # against a mean of 312.4 ps. Their leaf buffers are 10 of the 18 loads of
-# one level-three net (clknet_3_0_0_clk_regs), which reaches them 65 to
-# 69 ps after its driver's input, where the other level-three nets take
-# about 55 ps. Moving those leaf buffers one net up, to the driver's input
-# net, put 66 um of wire on it, and every register below it came later
-# (on the tree-step database: 299 port registers over the target, against
-# 85 before). Instead, the driver of such a net gets a copy beside it, on
-# the same input net, and the late leaves' buffers move to the copy, so
-# that each of the two nets carries about half the load.
+# one level-three net (clknet_3_0_0_clk_regs), which reaches them 64 to
+# 69 ps after its driver's input, where the other level-three nets reach
+# their loads in 37 to 58 ps. Moving those leaf buffers one net up, to the
+# driver's input net, put 66 um of wire on it, and every register below it
+# came later (on the tree-step database: 299 port registers over the
+# target, against 85 before). Instead, the driver of such a net gets a
+# copy beside it, on the same input net, and the late leaves' buffers move
+# to the copy, so that each of the two nets carries about half the load.
 # ECO_PORT_SKEW_CLONE names the copy's cell. The copies are planned on the
 # extraction with the pin moves, and put in once the parasitics are
 # estimated from the global routes: a net made before that stopped the
