@@ -463,20 +463,51 @@ append_env_var route_args OR_K -or_k 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 
 # Should the router still stop on a pin without an access point, that pin's
-# net loses its wires and the router runs again, up to three times.
+# net loses its wires and the router runs again, up to three times. The
+# error that detailed_route returns names only its code (DRT-1231, second
+# round of bank_24), so the pins are read from the session's log, which
+# the flow writes as the session runs.
+proc access_pins {message} {
+  set pins {}
+  if {[regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+    lappend pins $pin_name
+  } elseif {[string match *DRT-1231* $message] && [info exists ::env(LOG_DIR)]} {
+    if {[info exists ::env(RUN_LOG_NAME_STEM)]} {
+      set path [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
+    } else {
+      set path [lindex [lsort -command {apply {{a b} {expr {[file mtime $a] - [file mtime $b]}}}} \
+        [glob -nocomplain [file join $::env(LOG_DIR) 6_eco_\[0-9\]*.log]]] end]
+    }
+    if {$path ne {} && [file exists $path]} {
+      set log [open $path]
+      foreach {-> pin_name} [regexp -all -inline {Pin (\S+) does not have access point} [read $log]] {
+        lappend pins $pin_name
+      }
+      close $log
+    }
+  }
+  return [lsort -unique $pins]
+}
+
 for {set try 1} {1} {incr try} {
   if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt {*}$route_args -verbose 1} message]} {
     break
   }
-  if {$try >= 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+  set pins [access_pins $message]
+  if {$try >= 3 || [llength $pins] == 0} {
     error "eco.tcl: detailed routing failed on try $try: $message"
   }
-  set pin_name [string map {\\ {}} $pin_name]
-  set slash [string last / $pin_name]
-  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-  set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-  utl::warn FLW 965 "Try $try: no access point at $pin_name, net [$net getName] loses its wires."
-  destroy_wire $net
+  foreach pin_name $pins {
+    set pin_name [string map {\\ {}} $pin_name]
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco.tcl: no instance for the pin without access point $pin_name"
+    }
+    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+    utl::warn FLW 965 "Try $try: no access point at $pin_name, net [$net getName] loses its wires."
+    destroy_wire $net
+  }
 }
 
 # -----------------------------------------------------------------------------
