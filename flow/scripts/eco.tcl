@@ -498,9 +498,15 @@ for {set try 1} {1} {incr try} {
     error "eco.tcl: detailed routing failed on try $try: $message"
   }
   foreach pin_name $pins {
-    set pin_name [string map {\\ {}} $pin_name]
+    # The database keeps the escapes of the router's message in some
+    # names (i1_entry\[18\]$_DFF_P_, bank_24), and not in others.
     set slash [string last / $pin_name]
     set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      set pin_name [string map {\\ {}} $pin_name]
+      set slash [string last / $pin_name]
+      set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    }
     if {$inst eq "NULL"} {
       error "eco.tcl: no instance for the pin without access point $pin_name"
     }
