@@ -56,6 +56,10 @@ all: top-final
 # 321.7 ps of slew at SS (limit 320 ps), which that round read only on its
 # estimates. A third round cleared it on copies of top_28 (top_29) and of
 # top_31 (top_32: setup +28.0 ps, hold +5.2 ps, clock slew 54.8 ps).
+# Where the last round's router leaves violations, one more round at the
+# last margin routes the nets that its report names again. bank_24's
+# second round ended at 357 violations after the router had stopped once
+# on a pin without access point (DRT-1231) and run again.
 # The bank's rounds have the fast-corner sessions too: bank_23's two hold
 # misses in sign-off at FF (-0.9 ps from wmark_value[9] into wmark[9] in
 # func, -0.3 ps into bubble_hold[2] in shift) were left by its two-corner
@@ -67,8 +71,12 @@ TOP_ECO_FAST           = 1
 
 define eco_stage
 	if [ ! -f $(2)/6_eco.done ] || [ $(2)/5_route.odb -nt $(2)/6_eco.done ]; then \
-	  rm -f $(2)/6_eco.done; round=0; \
-	  for margin in $(4); do \
+	  rm -f $(2)/6_eco.done; round=0; last=$$(echo "$(4)" | awk '{print $$NF}'); \
+	  for margin in $(4) extra; do \
+	    if [ $$margin = extra ]; then \
+	      grep -q "violation type" $(3)/6_eco_drc.rpt || break; \
+	      margin=$$last; \
+	    fi; \
 	    round=$$((round + 1)); \
 	    cp $(2)/6_final.odb $(2)/6_eco_in.odb && cp $(2)/6_final.spef $(2)/6_eco_in.spef && \
 	    drc=$(3)/5_route_drc.rpt; [ $$round = 1 ] || drc=$(3)/6_eco_drc.rpt; \

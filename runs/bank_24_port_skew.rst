@@ -1,0 +1,125 @@
+Bank 24: port registers near the mean and fast-corner hold in the ECO
+=====================================================================
+
+bank_23, the first bank with every SRAM clock gated by its enable
+(``bank_22_sram_clock_gates.rst``), failed two sign-off items that the
+ungated bank_21 passed: port skew, with 39 port registers more than
+55.6 ps from the mean register clock arrival at SS, and hold at FF by
+-0.9 ps in func and -0.3 ps in shift. bank_24 is the same bank built again
+from synthesis with two changes in the ECO stage, which this record
+explains.
+
+1 How the run was made
+----------------------
+
+``make signoff NUM_CORES=8 SIGNOFF_JOBS=8 SIGNOFF_BANK_JOBS=4`` was started
+at 22:13 in a fresh clone of 9a42c1a under ``/var/cache`` with an empty
+``build/`` folder. The stages from synthesis to the flow's final report of
+the routed bank ran once, at 9a42c1a, whose flow inputs up to that point
+equal those of the later commits named here: each of those changed only
+the ECO stage's scripts, the bank's ECO settings or the records. The ECO
+stage stopped four times on faults of its own, each fixed by a commit, and
+the clone was fast-forwarded to it before the stage ran again:
+
+=========  =====================================  ==========================
+Commit     Stop before it                         Run again
+=========  =====================================  ==========================
+928cd98    (during detailed routing) the driver   ``make signoff``, from the
+           copy added                             first round
+b6a699a    first round: EST-0005, the copy's      ``make signoff``, from the
+           net made before the estimates          first round
+996ac38    first round: EST-0104 in repair, the   ``make signoff``, from the
+           copy's net made with odb               first round
+2202214    second round: DRT-1231 on              ``make signoff`` with
+           ``i1_entry[18]/D``, the pin not read   ``BANK_ECO_SETUP_MARGINS=30``
+           from the error                         (the second round alone)
+5d1084e    the same round: the pin's name looked  ``make bank-final`` with
+           up without its escapes                 ``BANK_ECO_SETUP_MARGINS=30
+                                                  NUM_CORES=12``
+=========  =====================================  ==========================
+
+A round reads the level's final report and writes a new one, so the
+second round, run alone with the 30 ps margin, read the first round's
+result as the stage's second round does. The last attempt ran at 12
+threads, where every earlier stage ran at 8; it was judged by sign-off
+like any other database. The bank's views and its sign-off followed
+(``make bank-views``, then ``signoff run signoff/mpc_bank.toml -j 12
+--record``). The top was not built on bank_24 in this run.
+
+2 The cause
+-----------
+
+Sign-off measures each register's clock arrival midway between its early
+and late arrival, and wants every register on a port path within 5% of
+the period (55.6 ps) of the mean at every corner. bank_23's line::
+
+   fail port_skew/func/SS/core_clk: 0.059206 ns (at most 0.05555), r1_entry[3]$_DFF_P_/CLK at 0.3399, mean 0.2807; 39 of 2642 port registers over
+
+The tree step of bank_24 repeats bank_23's tree (the same SRAM clock line,
+287.6 to 346.5 ps against a register mean of 302.4 ps). A session on its
+database with placement parasitics found the late port registers on ten
+leaves in the south-west corner (``r1_entry``, ``r1_id``, ``r1_seq``, the
+request stage's input registers), 359 to 366 ps late arrival at SS against
+a mean of 312.4 ps. Their leaf buffers are 10 of the 18 loads of one
+level-three net, ``clknet_3_0_0_clk_regs``, which reaches them 64 to 69 ps
+after its driver's input, where the seven other level-three nets reach
+their loads in 37 to 58 ps and carry 6 to 13 loads (driver location in
+um, then load count and leaf input arrivals in ps at SS)::
+
+   L3 0 (52.9,16.2) loads 18 in 299.6..314.1
+   L3 1 (58.3,15.9) loads 13 in 290.0..300.9
+   L3 2 (54.4,29.2) loads 11 in 285.3..299.0
+   L3 3 (59.8,29.2) loads 10 in 285.4..297.7
+
+The one hold miss in func, from ``wmark_value[9]`` into ``wmark[9]``, ends
+on a port register as well. The bank's ECO rounds timed hold only in their
+two-corner session, on estimates with a margin of 10 ps; the top's rounds
+have had fast-corner sessions on the extraction since top_16.
+
+3 Three attempts at the port skew, on the tree-step database
+------------------------------------------------------------
+
+Each was tried on bank_24's tree-step database with placement parasitics,
+then judged with the parasitics estimated again. The target is 45 ps of
+late arrival at SS, 10 ps inside the limit.
+
+=======================================  ===========================  ====================
+Attempt                                  Port registers over 45 ps    Worst off the mean
+=======================================  ===========================  ====================
+None (tree step)                         85                           53.2 ps
+Single clock pins to a leaf near the     73 (12 moved, 73 with no     53.2 ps
+mean within 40 um                        such leaf within reach)
+Late leaf buffers one net up             299                          56.4 ps
+A copy of the overloaded driver beside   0                            38.9 ps
+it takes the late leaf buffers
+=======================================  ===========================  ====================
+
+Moving the leaf buffers up put 66 um of wire on the level-one net, so
+every register below it came later. The copy halves the overloaded net's
+load without a longer wire above it; the latest register went from
+366.6 ps to 351.2 ps.
+
+4 The ECO stage
+---------------
+
+- ``eco_clock.tcl``: on the extraction, a clock buffer whose net feeds
+  the leaf buffers of port registers over ``ECO_PORT_SKEW_TARGET`` gets a
+  copy of ``ECO_PORT_SKEW_CLONE`` beside it, on the same input net, which
+  takes those leaf buffers. The copy goes in through ``insert_buffer``
+  after the parasitics are estimated from the global routes, and its
+  input then moves to the driver's input net: a net made with odb before
+  the estimate stopped it (EST-0005), and one made with odb after it
+  stopped ``repair_timing`` (EST-0104). Port registers still over the
+  target on other leaves move to a leaf near the mean within reach.
+- ``Makefile``: the bank's rounds run the fast-corner capture and shift
+  sessions (``eco_fast.tcl``) that the top's rounds run.
+
+The first round's own lines on the routed bank::
+
+   [INFO FLW-0960] Routed: setup -89.7 ps and hold 4.8 ps in func, setup -89.7 ps and hold -20.4 ps with the scan controls free, 32 slew violations.
+   [INFO FLW-0985] 2642 port registers, mean register clock arrival 303.1 ps at SS, the furthest port register 61.1 ps from it; 1 clock drivers to copy, 0 register clock pins over 45.0 ps to move.
+   [INFO FLW-0989] Clock driver clkbuf_3_0_0_clk_regs: a copy eco_clock_copy_115990 beside it drives 10 of the 18 leaf buffers of clknet_3_0_0_clk_regs, whose port registers are late (mean 303.1 ps).
+   [INFO FLW-0960] Clock driver copies: setup -37.4 ps and hold -13.9 ps in func, setup -37.4 ps and hold -28.3 ps with the scan controls free, 3 slew violations.
+   [INFO FLW-0960] Repaired: setup -7.1 ps and hold 3.6 ps in func, setup -7.1 ps and hold 3.6 ps with the scan controls free, 2 slew violations.
+
+BANK24_RESULTS
