@@ -75,6 +75,9 @@ top_29   08:48, bank_21     443.36 x 277.68  6 ECO 3      28.3      0         -5
 top_30   08:48, bank_21     443.36 x 277.68  6 ECO 4      -         -         -1.9      -         0         -           -      -
 top_31   08:48, bank_21     443.36 x 277.68  6 ECO 2      19.7      0         4.1       -         0         3,368       -      25,463
 top_33   08:48, bank_21     443.36 x 277.68  6 ECO 3      28.8      0         5.5       -         0         -           -      -
+bank_22  20:56, FE 2        211.68 x 105.84  6 routed     -83.1     -         0.6       -         -         -           -      -
+bank_23  20:56, FE 2        211.68 x 105.84  6 ECO 2      25.9      0         -0.9      -         0         -           -      -
+bank_24  20:56, FE 2        211.68 x 105.84  6 ECO 2      -         -         -         -         357       -           -      -
 =======  =================  ===============  ===========  ========  ========  ========  ========  =======  ==========  =====  ======
 
 FE is FILL_ENGINES, and the RTL column gives the time of the newest source
@@ -141,6 +144,13 @@ results, and whose ECO stage ran anew
 (``top_31_clock_pins_shift_hold.rst``); its columns are read as top_28's.
 top_33 is the release 1.1 run at aff652a, seeded in the same way, whose
 ECO stage ran three rounds (``release_1_1.rst``).
+bank_22, bank_23 and bank_24 gate every SRAM clock with its enable
+(9b715bc, ``bank_22_sram_clock_gates.rst``); their RTL column gives that
+commit's time. bank_22 is read by sign-off's slack before its ECO stage,
+bank_23 after two ECO rounds, with its columns read as bank_21's. bank_24
+has the ECO stage's driver copy and fast-corner sessions; it ended its
+second round with 357 router violations and has not been judged by
+sign-off, so only its router count stands (``bank_24_port_skew.rst``).
 
 2 Records
 ---------
@@ -225,6 +235,14 @@ Record                                  Decision
                                         slew pin 1.7 ps over stays (top_31)
 ``release_1_1.rst``                     Third ECO round through a whole make signoff: the
                                         top's only open item is static IR (top_33)
+``bank_22_sram_clock_gates.rst``        Every SRAM clock gated by its enable: bank power
+                                        67.5 to 15.36 mW, gated pins balanced in the tree;
+                                        port skew and hold at FF fail (bank_22, bank_23)
+``bank_24_port_skew.rst``               ECO: a copy of the overloaded clock driver for
+                                        the late port registers, fast-corner sessions at
+                                        the bank, one more round after router leftovers;
+                                        port registers within 44.0 ps, 357 router
+                                        violations left (bank_24)
 ======================================  =====================================================
 
 3 Pictures

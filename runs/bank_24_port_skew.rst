@@ -36,15 +36,16 @@ b6a699a    first round: EST-0005, the copy's      ``make signoff``, from the
 5d1084e    the same round: the pin's name looked  ``make bank-final`` with
            up without its escapes                 ``BANK_ECO_SETUP_MARGINS=30
                                                   NUM_CORES=12``
+104b261    the second round ended at 357 router   a third round by hand with
+           violations (section 5)                 the stage's commands, 14
+                                                  threads
 =========  =====================================  ==========================
 
 A round reads the level's final report and writes a new one, so the
 second round, run alone with the 30 ps margin, read the first round's
-result as the stage's second round does. The last attempt ran at 12
-threads, where every earlier stage ran at 8; it was judged by sign-off
-like any other database. The bank's views and its sign-off followed
-(``make bank-views``, then ``signoff run signoff/mpc_bank.toml -j 12
---record``). The top was not built on bank_24 in this run.
+result as the stage's second round does. The second round's last attempt
+ran at 12 threads and the third round at 14, where every earlier stage ran
+at 8. The top was not built on bank_24.
 
 2 The cause
 -----------
@@ -122,4 +123,54 @@ The first round's own lines on the routed bank::
    [INFO FLW-0960] Clock driver copies: setup -37.4 ps and hold -13.9 ps in func, setup -37.4 ps and hold -28.3 ps with the scan controls free, 3 slew violations.
    [INFO FLW-0960] Repaired: setup -7.1 ps and hold 3.6 ps in func, setup -7.1 ps and hold 3.6 ps with the scan controls free, 2 slew violations.
 
-BANK24_RESULTS
+5 Results
+---------
+
+The second round on the first round's extraction::
+
+   [INFO FLW-0960] Routed: setup -6.4 ps and hold -2.9 ps in func, setup -6.4 ps and hold -2.9 ps with the scan controls free, 0 slew violations.
+   [INFO FLW-0985] 2642 port registers, mean register clock arrival 303.6 ps at SS, the furthest port register 49.7 ps from it; 1 clock drivers to copy, 0 register clock pins over 45.0 ps to move.
+   [INFO FLW-0989] Clock driver eco_clock_copy_115990: a copy eco_clock_copy_116177 beside it drives 4 of the 10 leaf buffers of eco_clock_copy_net_115989, whose port registers are late (mean 303.6 ps).
+   [INFO FLW-0960] Repaired: setup 30.1 ps and hold 10.0 ps in func, setup 30.1 ps and hold 10.0 ps with the scan controls free, 2 slew violations.
+
+The first round took the furthest port register from 61.1 to 49.7 ps off
+the mean (late arrivals at SS on the extraction, against 59.2 ps in
+sign-off's midway measure on bank_23), and the second round's second copy
+took it to 44.0 ps, as the third round read it on the second round's
+extraction::
+
+   [INFO FLW-0960] Routed: setup 32.1 ps and hold -2.7 ps in func, setup 32.1 ps and hold -2.7 ps with the scan controls free, 0 slew violations.
+   [INFO FLW-0985] 2642 port registers, mean register clock arrival 303.4 ps at SS, the furthest port register 44.0 ps from it; 0 clock drivers to copy, 0 register clock pins over 45.0 ps to move.
+
+In its fast-corner capture session the third round found 23 pins under
+the 5 ps hold margin at FF, 4.8 ps the worst after its delay cells, and
+none in shift (8.0 ps).
+
+The second round's router stopped once on a pin without access point
+(``i1_entry[18]/D``, a net that the round had not touched). Its second run
+started from 3,213 violations and ended at 357 after 20 passes, 246 of
+them metal spacing on M2 and M3 spread over the whole bank, 35 shorts
+among them. The stage then ended as if routed; 104b261 adds a round for
+that case, which routes the named nets again from new guides.
+
+The third round, run by hand with the stage's commands, stopped while it
+carried out its fast-corner edits::
+
+   [ERROR GRT-0183] Net _07407_: heap underflow during 3D maze routing.
+   [WARNING EST-0165] Exception during parasitic update: GRT-0183.
+   [ERROR EST-0104] inconsistent parasitics state
+
+The cause is not known. It was started again without the fast-corner
+edits, so that its own two-corner hold repair alone stands for them.
+
+At the time of this record that run had not ended, and bank_24 had not
+been judged by sign-off.
+
+6 Not run
+---------
+
+- sign-off of bank_24, and the own checks on it, unless section 5 says
+  otherwise;
+- bank_24's views, and the top on them: the top has still not been built
+  on gated banks, and its IR row stays open;
+- gate-level simulation of the gated netlists.

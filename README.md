@@ -41,10 +41,19 @@ gave each bank 67.5 mW and the top its IR miss. With the gates, reviewed as
 an architecture change (design review C1 and C2), the routed bank reads
 15.36 mW and 0.29% of drop in sign-off (bank_22, before its ECO), and
 sign-off's IR check on top_33's grid with each bank at that power reads
-1.46%, under the 1.8% share. The top has not yet been rebuilt on gated
-banks, and no whole `make signoff` has been run at this revision. The
-targets table below gives the release 1.1 figures unless a row names
-another run.
+1.46%, under the 1.8% share.
+
+**No gated bank signs off yet, and the top has not been rebuilt on gated
+banks.** The gated bank_23 failed port skew (59.2 ps against 55.6 ps) and
+hold at FF (-0.9 ps). The ECO stage now copies the overloaded clock driver
+of the late port registers and runs the fast-corner sessions at the bank
+too (`runs/bank_24_port_skew.rst`). On bank_24 that took the furthest port
+register to 44.0 ps off the mean by the ECO's own reading, but its second
+round's router left 357 violations, and the extra round that the stage now
+runs in that case stopped on a global router fault (GRT-0183) in its first
+run. bank_24 has not been judged by sign-off. No whole `make signoff` has
+been run at this revision. The targets table below gives the release 1.1
+figures unless a row names another run.
 
 **RTL freeze** is declared at commit 8a5754a. The one later RTL change is
 the SRAM clock gating of 9b715bc, made for the power report named in its
@@ -156,6 +165,20 @@ These are open at this revision. Each has its row in `signoff/pending`.
   bank reads 15.36 mW (bank_22), and sign-off's IR on top_33's grid at that
   bank power reads 1.46%. The top has not been rebuilt on gated banks, so
   the row stays open until a whole `make signoff` reads it.
+- The gated bank is open under three rows of `signoff/pending`: port skew
+  and hold at FF on bank_23, and routing on bank_24. On bank_24's tree the
+  port registers of the south-west corner sit on ten leaves whose buffers
+  share one level-three clock net with eight others; that net reaches them
+  64 to 69 ps after its driver's input, where the other level-three nets
+  take 37 to 58 ps. Three ECO steps were tried on the tree-step database:
+  single clock pins to a leaf near the mean (12 of 85 found one), the leaf
+  buffers one net up (299 over the target, from 85) and a copy of the
+  overloaded driver (none over, worst 38.9 ps), which the ECO stage now
+  carries out. The detailed router's pin-access stop (DRT-1231) on a net
+  that the round had not touched, and its 357 violations after the retry,
+  are a weakness of the ECO's routing that bank_24 found; the stage now
+  reads such pins from the session's log and adds a round when violations
+  remain, which has not yet run to its end.
 - No bench run observes an SRAM clock gate, since an idle edge changes no
   output. A bench check that did was refused by sign-off's rule that a
   bench must not reach inside the design. Sign-off's power check, which
@@ -208,7 +231,7 @@ sign-off and a top flow run.
 
 | Target | Result |
 |---|---|
-| `make bank-final`, `make bank-views` | routed bank after its ECO stage (two rounds), with GDS, LEF and Liberty at the slow, typical and fast corners |
+| `make bank-final`, `make bank-views` | routed bank after its ECO stage (two rounds, and a third where the router leaves violations), with GDS, LEF and Liberty at the slow, typical and fast corners |
 | `make top-final` | routed top after its ECO stage (three rounds since release 1.0, which had two), with its GDS |
 | `make handoff` | both levels' database, GDS, netlist, SPEF, SDC of each mode, LEF and Liberty at SS, TT and FF, the chain lists, MBIST map and TAP instruction list and a manifest, each read back once, under `build/handoff` |
 | `make signoff` | everything above from a clean checkout, then `signoff run` at both levels (the bank's beside the top's flow) and the project's own checks; outside CI, about five hours with `NUM_CORES=8` |
