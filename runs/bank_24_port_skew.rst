@@ -160,17 +160,26 @@ carried out its fast-corner edits::
    [WARNING EST-0165] Exception during parasitic update: GRT-0183.
    [ERROR EST-0104] inconsistent parasitics state
 
-The cause is not known. It was started again without the fast-corner
-edits, so that its own two-corner hold repair alone stands for them.
+It was started again without the fast-corner edits, so that its own
+two-corner hold repair alone would stand for them. That run stopped at the
+first setup repair, on the same net::
 
-At the time of this record that run had not ended, and bank_24 had not
-been judged by sign-off.
+   [ERROR GRT-0183] Net _07407_: heap underflow during 3D maze routing.
+   Error: eco.tcl, 371 GRT-0183
+
+``_07407_`` is a two-pin signal net (``_25783_/Y``, an OAI22x1, to
+``_25786_/B``, an OR4x1) without a non-default rule. It is one of the 153
+nets that the second round's routing report names, which lose their
+wires and are routed from new guides. The incremental global router fails
+on it as soon as a netlist edit makes it update the estimates. The cause
+inside the router is not known, and no further round was run in this
+session. bank_24 ends with the second round's database, 357 router
+violations, and has not been judged by sign-off.
 
 6 Not run
 ---------
 
-- sign-off of bank_24, and the own checks on it, unless section 5 says
-  otherwise;
+- sign-off of bank_24, and the own checks on it;
 - bank_24's views, and the top on them: the top has still not been built
   on gated banks, and its IR row stays open;
 - gate-level simulation of the gated netlists.

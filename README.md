@@ -50,8 +50,9 @@ of the late port registers and runs the fast-corner sessions at the bank
 too (`runs/bank_24_port_skew.rst`). On bank_24 that took the furthest port
 register to 44.0 ps off the mean by the ECO's own reading, but its second
 round's router left 357 violations, and the extra round that the stage now
-runs in that case stopped on a global router fault (GRT-0183) in its first
-run. bank_24 has not been judged by sign-off. No whole `make signoff` has
+runs in that case stopped twice on a fault of the incremental global router
+(GRT-0183, heap underflow) on one of the nets that it routes again from new
+guides. bank_24 has not been judged by sign-off. No whole `make signoff` has
 been run at this revision. The targets table below gives the release 1.1
 figures unless a row names another run.
 
@@ -178,7 +179,8 @@ These are open at this revision. Each has its row in `signoff/pending`.
   that the round had not touched, and its 357 violations after the retry,
   are a weakness of the ECO's routing that bank_24 found; the stage now
   reads such pins from the session's log and adds a round when violations
-  remain, which has not yet run to its end.
+  remain. That round stopped on GRT-0183 on bank_24, with and without its
+  fast-corner edits, and has not yet run to its end.
 - No bench run observes an SRAM clock gate, since an idle edge changes no
   output. A bench check that did was refused by sign-off's rule that a
   bench must not reach inside the design. Sign-off's power check, which
